@@ -1,0 +1,325 @@
+Interface
+=========
+
+This is what the engine shows at its ports and registers, and what the lane
+shows at its own pins. It is written to be verified from: every field, order
+and latency that a testbench can see is stated here, once. The function behind
+the ports (coding, packing, allocation) is in the Specification, sections
+"Line coding", "Packed image" and "Slot allocation".
+
+Clocks and resets
+-----------------
+
+===========  =========  ==============================================
+port         clock      description
+===========  =========  ==============================================
+``clk``      own        core clock, 1.0 GHz
+``rst_n``    async      core reset, active low
+``pclk``     own        APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``  async      APB reset, active low
+===========  =========  ==============================================
+
+Each reset input is synchronized into its own domain by two flip-flops and
+then distributed as a registered synchronous reset. Every flip-flop has a
+synchronous reset or none. A reset must be held for at least 8 cycles of its
+own clock, and both clocks run while it is asserted.
+
+Every port is sampled and driven on the rising edge of its clock. Every
+output is driven from a register, and no path runs from an input port to an
+output port.
+
+Top ports
+---------
+
+All core-side interfaces use valid and ready. A transfer takes place in a
+cycle in which both are high. A source holds valid and its payload stable
+until the transfer. ``in_ready``, ``cmd_ready`` and ``free_ready`` come from
+two-entry skid buffers.
+
+Intake (south edge)
+
+=================  ===  =====  =============================================
+port               dir  width  description
+=================  ===  =====  =============================================
+``in_valid``       in   1      a line is offered
+``in_ready``       out  1      the engine takes the line
+``in_data``        in   512    the line; word ``w`` (0 to 15) is bits
+                               ``32w+31:32w``, byte ``j`` is ``8j+7:8j``
+``in_lane``        in   3      lane whose page the line belongs to
+=================  ===  =====  =============================================
+
+Write stream (south edge)
+
+=================  ===  =====  =============================================
+``wr_valid``       out  1      a 64-byte line of a slot is written
+``wr_ready``       in   1      the memory side takes it
+``wr_data``        out  512    line data, byte ``j`` in bits ``8j+7:8j``
+``wr_addr``        out  40     byte address, a multiple of 64
+=================  ===  =====  =============================================
+
+Command, completion and freed slot (west edge)
+
+=================  ===  =====  =============================================
+``cmd_valid``      in   1      a page demotion command
+``cmd_ready``      out  1
+``cmd_tag``        in   8      returned in the completion
+``cmd_lane``       in   3      lane that codes the page and owns its slot
+``cpl_valid``      out  1      a page is finished
+``cpl_ready``      in   1
+``cpl_data``       out  64     see "Completion format"
+``free_valid``     in   1      a slot is returned to a free list
+``free_ready``     out  1
+``free_data``      in   32     see "Freed-slot format"
+=================  ===  =====  =============================================
+
+APB (west edge, on ``pclk``)
+
+==================  ===  =====  ============================================
+``apb_psel``        in   1
+``apb_penable``     in   1
+``apb_pwrite``      in   1
+``apb_paddr``       in   12     byte address; bits 1:0 are ignored
+``apb_pwdata``      in   32
+``apb_prdata``      out  32     valid in the cycle in which ``apb_pready`` is
+                                high; zero otherwise
+``apb_pready``      out  1      low while the bank is in reset, and during a
+                                counter read until the core answers
+``apb_pslverr``     out  1      valid with ``apb_pready``
+==================  ===  =====  ============================================
+
+Scan (west edge)
+
+==================  ===  =====  ============================================
+``scan_en``         in   1      shift enable, 0 in functional mode
+``scan_in``         in   33     chain inputs; chains 0 to 31 are on ``clk``,
+                                chain 32 on ``pclk``
+``scan_out``        out  33     chain outputs
+==================  ===  =====  ============================================
+
+In the RTL the scan outputs are driven low and the scan inputs are unread. The
+chains are stitched after placement (see the Specification, "Scan").
+
+Page transfer
+-------------
+
+A page is one command and 64 intake lines. The host sends the command first,
+and sends a page's lines only after its command has been accepted. Lines for
+one lane arrive in the order of that lane's commands. Lines of different lanes
+may interleave freely.
+
+The engine keeps, for each lane, the number of lines owed: 64 for each
+accepted command, less one for each accepted line. A line for a lane that is
+owed none is accepted at the normal rate, discarded, and sets that lane's
+``LINE_DROPPED`` error bit. This covers a host that keeps offering lines of a
+page that a core reset has dropped: after a core reset the host must abandon
+every page that it had started and send each again with a new command.
+
+The intake carries one line a cycle when consecutive lines rotate over at least
+four lanes. A single lane takes one line every four cycles on average, and
+``in_ready`` falls when the line at the head of the intake is for a lane that
+has no free line buffer.
+
+Write ordering. Each lane's writes leave in the order of its pages, and a
+page's lines leave in address order. Writes of different lanes interleave in
+an order that is free. The engine never writes outside the slot that it
+reports in the completion.
+
+Completion ordering. Each lane's completions leave in the order of its
+commands. Completions of different lanes interleave in an order that is free.
+For outcomes "packed" and "raw", the completion's ``cpl_valid`` rises only
+after the write-stream transfer of the page's last line, at the earliest in
+the cycle after it. Completions with outcomes "no slot" and "disabled" wait
+for no write.
+
+Completion format
+
+=========  =====  ===========================================================
+bits       name   description
+=========  =====  ===========================================================
+7:0        tag    the command's ``cmd_tag``
+10:8       lane   the command's ``cmd_lane``
+12:11      outc   0 packed, 1 raw, 2 no slot, 3 disabled
+15:13      class  slot class used (packed, raw); class requested (no slot);
+                  0 (disabled)
+55:16      addr   byte address of the slot (packed, raw); 0 otherwise
+63:56      lines  64-byte lines written: 7 to 56 (packed), 64 (raw), 0 otherwise
+=========  =====  ===========================================================
+
+Freed-slot format
+
+=========  =====  ===========================================================
+bits       name   description
+=========  =====  ===========================================================
+2:0        lane   lane whose free list takes the slot
+5:3        class  slot class, 0 to 7 (slots of 512 to 4,096 bytes)
+31:6       index  slot position in 512-byte units from the lane's base
+=========  =====  ===========================================================
+
+A slot's byte address is ``(LANE_BASE + index) * 512``, with the sum taken
+modulo 2\ :sup:`31`, so that the address has 40 bits.
+
+A free for a lane whose status ``ENABLED`` is 0, or for a full list, is
+accepted, dropped, and sets that lane's ``FREE_DISABLED`` or ``FREE_OVERFLOW``
+error bit. When a free and an allocation meet in one cycle on the same lane,
+the allocation goes first and the free is taken in a later cycle.
+
+Registers
+---------
+
+The bank runs on ``pclk``. Accesses take two cycles (setup and access) with no
+wait state, except counter reads. An unmapped address completes with
+``apb_pslverr`` high, reads as 0 and changes nothing. Writes to read-only
+registers do the same.
+
+=======  ================  ====  ===========================================
+offset   name              type  description
+=======  ================  ====  ===========================================
+0x000    ``LANE_ENABLE``   RW    bit L enables lane L; reset 0
+0x004    ``LANE_STATUS``   RO    bits 7:0 ``ENABLED``, bits 15:8 ``BUSY``,
+                                 bit 16 ``CORE_RESET``, each synchronized
+                                 to ``pclk``
+0x008    ``ERROR``         W1C   sticky; bits 7:0 ``FREE_OVERFLOW``, 15:8
+                                 ``FREE_DISABLED``, 23:16 ``LINE_DROPPED``,
+                                 one bit a lane; reset 0
+0x100    ``PAGES_DONE``    RO    0x100 + 4L: completions sent by lane L
+                                 (counter)
+0x120    ``LINES_WRITTEN`` RO    0x120 + 4L: write-stream lines of lane L
+                                 (counter)
+0x140    ``LINES_IN``      RO    intake lines accepted (counter)
+0x144    ``COMMANDS``      RO    commands accepted (counter)
+0x200    ``LANE_BASE``     RW    0x200 + 4L: bits 30:0, lane L's region base
+                                 in 512-byte units; reset 0
+=======  ================  ====  ===========================================
+
+``ENABLED`` is the core's own state of a lane: it rises when the core sees the
+lane's enable rise, and falls only when the core sees the enable low, the
+lane has finished every page that it had started, and its free lists are
+empty again. ``BUSY`` is high while the lane holds a page or a write or
+completion that has not left the engine. ``CORE_RESET`` is high while the core
+is in reset.
+
+Write rules, each checked in the access cycle against the register state and
+the synchronized status:
+
+* A write to ``LANE_BASE`` L completes with ``apb_pslverr`` and changes nothing
+  when ``LANE_ENABLE`` bit L is 1 or ``ENABLED`` bit L is 1.
+* A write to ``LANE_ENABLE`` that sets a bit L that is now 0 while ``ENABLED``
+  bit L is still 1 (the lane has not finished its disable) completes with
+  ``apb_pslverr`` and changes nothing, for every lane.
+* Clearing an enable bit is always accepted.
+* ``ERROR`` bits are cleared by writing 1. An error event in the same cycle as
+  the clear leaves the bit set.
+
+Software therefore changes a lane's base in this order: clear its enable bit,
+wait for ``ENABLED`` bit L to read 0, write the base, set the enable bit, and
+then supply the lane's free slots again, because a disable empties the free
+lists.
+
+Counters are 32 bits, held in the core and counting modulo 2\ :sup:`32`. A read
+sends a request to the core, which samples the counter and answers. The
+access ends with ``apb_pready`` when the answer arrives, about six ``pclk``
+cycles later. A counter read while ``CORE_RESET`` reads 1, or while the core
+enters reset before it answers, completes with ``apb_pslverr`` and reads 0.
+Counters restart at 0 after a core reset.
+
+Lane enable and base
+--------------------
+
+The base that a lane uses crosses to the core as held data. The core captures
+``LANE_BASE`` L on the rising edge of the synchronized enable, and keeps that
+copy until the lane is disabled and idle. A page is coded, allocated and
+written with the base that the lane held when the page started. The write
+rules above keep ``LANE_BASE`` stable whenever the core may capture it.
+
+A page whose command reaches a lane that is not enabled is consumed from the
+intake at the normal rate and completes as "disabled" with nothing written, so
+a disabled lane never blocks the intake or the command queue. When a lane's
+enable falls, the lane finishes the pages that it has already started (their
+first line has been coded), completes the pages that it has not started as
+"disabled", then empties its free lists and drops ``ENABLED``.
+
+Reset of one domain alone
+-------------------------
+
+Core reset (``rst_n`` low, ``presetn`` high):
+
+* Every page in flight is dropped, with its command, lines, writes and
+  completion. Every queue and free list is emptied, and the line counts owed
+  return to 0.
+* ``in_ready``, ``cmd_ready`` and ``free_ready`` are low from the first
+  ``clk`` edge that samples ``rst_n`` low until 3 cycles after the first edge
+  that samples it high. ``wr_valid`` and ``cpl_valid`` are low for the same
+  time.
+* The register bank keeps its contents. ``LANE_STATUS`` shows ``CORE_RESET``,
+  and counter reads complete with ``apb_pslverr``.
+* After the reset, each lane whose enable bit is 1 captures its base again on
+  its synchronized enable, which the core sees rise as it leaves reset. The
+  host must supply the free slots again.
+
+APB reset (``presetn`` low, ``rst_n`` high):
+
+* The bank returns to its reset values: every enable bit and base is 0, and
+  the error bits are cleared. ``apb_pready`` is low from the first ``pclk``
+  edge that samples ``presetn`` low until 3 cycles after the first edge that
+  samples it high.
+* Each lane sees its enable fall. It finishes the pages that it has started
+  with the base that it captured, completes the others as "disabled", empties
+  its free lists and drops ``ENABLED``. The intake, write stream and
+  completion port keep running.
+
+Lane pins
+---------
+
+The lane is placed eight times, as ``u_lane0`` to ``u_lane7``. All its pins
+face the spine on one long edge, and every pin is registered inside the lane.
+Every channel from the spine to the lane and back is credit based: a sender
+holds one credit for each free entry at the receiver, sends a transfer only
+with a credit in hand, and the receiver returns a one-cycle credit pulse when
+it frees an entry. The credits that each sender holds after reset are given
+below.
+
+==================  ===  =====  ============================================
+pin                 dir  width  description
+==================  ===  =====  ============================================
+``clk``             in   1      core clock, ungated
+``rst_n``           in   1      registered synchronous reset from the spine
+``wake``            in   1      high from at least two cycles before each
+                                line, command or free reaches the lane's pins
+                                until the cycle of that transfer
+``line_valid``      in   1      a line for this lane
+``line_data``       in   512    the line
+``line_credit``     out  1      a line buffer entry is free (4 credits)
+``cmd_valid``       in   1      a page command for this lane
+``cmd_tag``         in   8
+``cmd_credit``      out  1      a command entry is free (2 credits)
+``free_valid``      in   1      a freed slot for this lane
+``free_class``      in   3
+``free_index``      in   26
+``free_credit``     out  1      a free entry is free (2 credits)
+``wr_valid``        out  1      a write-stream line
+``wr_last``         out  1      last line of its page
+``wr_addr``         out  40
+``wr_data``         out  512
+``wr_credit``       in   1      the spine freed a write entry (2 credits)
+``cpl_valid``       out  1      a completion, without its lane field
+``cpl_data``        out  61     the completion format's bits 7:0 and 63:11,
+                                in that order from bit 0
+``cpl_credit``      in   1      the spine freed a completion entry
+                                (2 credits)
+``base``            in   31     captured base, stable while ``enabled`` is 1
+``enable``          in   1      synchronized enable bit
+``enabled``         out  1      ``ENABLED`` status
+``busy``            out  1      ``BUSY`` status
+``ev_free_overflow`` out 1      one-cycle pulse: a free into a full list
+``ev_free_disabled`` out 1      one-cycle pulse: a free while not enabled
+``scan_en``         in   1
+``scan_in``         in   4      lane chains 0 to 3
+``scan_out``        out  4
+==================  ===  =====  ============================================
+
+The spine captures ``base`` for the lane on the rising edge of the
+synchronized enable, and only while the lane's ``enabled`` is 0, which the
+register bank's write rules guarantee. The lane keeps its clock gate open
+while ``rst_n`` is low and for one cycle after, while ``wake`` is high, while
+``enable`` differs from ``enabled``, and while it is busy or holds a credit
+that has not come back.

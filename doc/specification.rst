@@ -1,0 +1,234 @@
+Far-tier page compression engine: specification
+===============================================
+
+The engine takes the 4 KB pages that a CXL memory expander demotes to its far
+tier, compresses each page line by line, and packs it into a variable-size
+slot of the far-tier region of one DDR5 subchannel. Pages that do not pack
+into 3.5 KB are stored raw in a 4 KB slot. The engine is built on ASAP7 at
+1.0 GHz as two levels: one lane, hardened once and placed eight times (one per
+subchannel of the four-channel expander), and a top that holds the shared
+logic.
+
+The ports, registers, field formats and ordering rules are in the Interface
+document. This document describes how the engine works and why it is sized
+as it is.
+
+Data flow
+---------
+
+A host sends a demotion command (a tag and a lane) and then the page's 64
+lines of 64 bytes on the 512-bit intake. The top queues the command for its
+lane, broadcasts each line along the spine to that lane, merges the lanes'
+writes onto the 512-bit write stream, and returns one 64-bit completion a page.
+Slots come back to the engine on the freed-slot port, and each lane keeps
+eight free lists of them, one per slot class.
+
+A lane codes one 128-bit beat (four 32-bit words) a cycle, so a line takes
+four cycles and a page 256. It keeps the raw lines and the packed image of
+the page in two of its four 4 KB buffers. When the last line is coded the lane
+knows the packed size, chooses the slot class, takes a slot from that class's
+free list, and drains either the packed image or the raw window into the slot.
+
+Line coding
+-----------
+
+A line is sixteen 32-bit words, word ``w`` being intake bits ``32w+31:32w``.
+Beat ``b`` (0 to 3) holds words ``4b`` to ``4b+3``. Each line is coded in
+three ways at once, and the smallest wins.
+
+Dictionary mode. Each lane keeps a dictionary of ``DICTIONARY_DEPTH`` recent
+words of the page, with entry 0 the newest. It is emptied at the start of
+every page. Words are taken in page order, and each word is coded against the
+dictionary as it stands after every earlier word of the page has been taken,
+including the earlier words of its own beat. The first rule that applies
+gives the code:
+
+1. The word is zero: code "zero". The dictionary is unchanged.
+2. An entry equals the word: code "full match" with the lowest such entry
+   number. The dictionary is unchanged.
+3. An entry equals the word in bits 31:8: code "upper-24 match" with the
+   lowest such entry number, and the word's bits 7:0. The word is pushed.
+4. An entry equals the word in bits 31:16: code "upper-16 match" with the
+   lowest such entry number, and the word's bits 15:0. The word is pushed.
+5. Otherwise: code "literal" with the whole word. The word is pushed.
+
+A push puts the word in entry 0 and moves every entry up by one. The entry
+that moves past ``DICTIONARY_DEPTH - 1`` is lost. Empty entries match
+nothing. Pushes happen whatever mode the line finally takes, so the dictionary
+depends only on the words of the page.
+
+Entry numbers are therefore those that a decoder sees when it rebuilds the
+dictionary word by word. For example, with a full dictionary whose entry
+``DICTIONARY_DEPTH - 1`` holds X, the beat (A, X, 0, 0x12) with A new codes A
+as a literal, which pushes A and loses X, so X is then a literal too.
+0x00000012 then matches nothing (zero words are never pushed) and is a
+literal.
+
+The codes, with ``I = log2(DICTIONARY_DEPTH)`` index bits:
+
+================  ======  ==================================  ==============
+code              prefix  payload after the prefix            bits (I = 4)
+================  ======  ==================================  ==============
+zero              0,0     none                                2
+full match        1,0     entry (I bits)                      6
+upper-24 match    1,1,0   entry (I bits), word bits 7:0       15
+upper-16 match    1,1,1   entry (I bits), word bits 15:0      23
+literal           0,1     word bits 31:0                      34
+================  ======  ==================================  ==============
+
+The prefix bits are listed in stream order. A dictionary line costs 2 bits of
+header plus its sixteen codes, 34 to 546 bits.
+
+Base-plus-delta mode. The base is word 0 of the line. The mode applies when
+every word ``w`` of the line gives a difference ``w - base`` (modulo
+2\ :sup:`32`, read as signed) from -128 to 127. It costs 2 bits of header, the
+32-bit base and sixteen 8-bit two's-complement deltas, 162 bits. Word 0's
+delta is always 0.
+
+Raw mode costs 2 bits of header and the sixteen words, 514 bits.
+
+The line takes the smallest size. On a tie dictionary mode wins over
+base-plus-delta, and both win over raw. No line costs more than 514 bits.
+
+Line header values: 0 dictionary, 1 base-plus-delta, 2 raw. Value 3 is never
+written.
+
+Packed image
+------------
+
+The packed image of a page is a byte array. Its first 128 bytes are the offset
+table: 64 little-endian 16-bit entries, entry ``i`` at bytes ``2i`` and
+``2i+1``, holding the number of bits in lines 0 to ``i`` together. The packed
+lines follow from byte 128 as one bit stream, stream bit ``p`` in byte
+``128 + p/8`` at bit ``p mod 8``. Line ``i`` starts at stream bit ``entry(i-1)``
+(0 for line 0), with its 2-bit header.
+
+Every field is written least significant bit first, at rising stream
+positions: the header, then each code's prefix bits in the order of the table
+above, then its payload fields from left to right as listed (an entry number
+before the low word bits). Base-plus-delta writes the base, then deltas 0 to
+15. Raw writes words 0 to 15.
+
+The packed size is ``L = ceil((1024 + total) / 512)`` lines of 64 bytes, where
+``total`` is offset table entry 63. A page with ``L`` up to 56 (3,584 bytes)
+is stored packed in ``L`` lines; bits from the end of the stream to the end of
+line ``L - 1`` are zero. A page with ``L`` above 56 is stored raw: its 64 intake
+lines unchanged, in 64 lines. The smallest packed page (64 zero lines) takes 7
+lines.
+
+Slot classes and allocation
+---------------------------
+
+Class ``c`` (0 to 7) holds slots of ``512 (c + 1)`` bytes. A packed page needs
+class ``ceil(L / 8) - 1``, and a raw page class 7.
+
+Each lane keeps eight free lists, one a class, of up to 32 slot indexes each,
+in one 256x32 memory. A list is first in, first out. Allocation takes the
+oldest entry of the needed class's list. When that list is empty it takes the
+oldest entry of the next larger class that has one. When every list from the
+needed class up is empty, the page completes as "no slot" with its needed
+class, and nothing is written.
+
+The allocator is a five-stage pipeline: the final size is registered in
+cycle 0, the class and list are chosen in cycle 1, the memory is read in
+cycle 2, its data appear in cycle 3, and the slot pointer is registered in
+cycle 4. The allocation latency is therefore 4 cycles, the requirement's
+limit, without contention.
+
+A free pushes the slot index onto its class's list. A free and an allocation
+in the same cycle contend for the memory, and the allocation wins. A free
+into a list that holds 32 entries is dropped and sets the lane's
+``FREE_OVERFLOW`` error bit. A disable empties all eight lists once the lane
+is idle, and software supplies the slots again after it re-enables the lane.
+
+Buffers
+-------
+
+Each lane has four 4 KB buffers, each two 256x64 memories at one address, 128
+bits wide, kept as a pool. A page takes a free buffer for its raw window when
+its first line is coded, and a second for its packed image before its first
+packed word is written. When the page's size is known, the buffer that will
+not be drained is returned to the pool at once, and the drained one is
+returned when its drain ends. In steady state one buffer drains, two code and
+one is spare, so a drain of up to 256 cycles never stalls the next page.
+
+Memory read data appear on the cycle after the read, as with the withdrawn
+256x128 shape, and are registered before use. The memories are single-port,
+and write or read one 128-bit word a cycle. The packer stops writing at the
+end of the 4 KB buffer, because an incompressible page can code to more than
+4 KB. Such a page is stored raw.
+
+Lane pipeline
+-------------
+
+A complex lane unit is described here by its function; its stage counts are
+given in the table of latencies below.
+
+``line_buffer`` holds the lines that the spine sent to the lane, four entries
+of 512 bits, and hands them to the coder a beat at a time. It returns a line
+credit when an entry is read out. It also writes each beat into the page's raw
+window.
+
+``word_coder`` compares the four words of a beat with every dictionary entry
+and with the earlier words of the beat, and codes each word by the rules
+above. The dictionary loop (compare, push decision, shift) closes in one
+cycle. The base-plus-delta test runs in parallel. After the fourth beat the
+line's mode and size are known.
+
+``bit_packer`` holds one line's codes until its mode is chosen, then appends
+the chosen form a beat at a time at a running bit offset into a 384-bit
+accumulator, and writes one full 128-bit word a cycle to the packed image,
+from byte 128. The running offset is an 8-bit add of the chunk length (at most
+140 bits) into the accumulator's fill level, with a count of full words. At
+the end of a packed page the last partial word is written with zero fill.
+
+``offset_table`` adds the line sizes into 64 registered prefix sums, and at
+page end writes them into the first eight words of the packed image.
+
+``slot_allocator`` holds the eight free lists and serves allocations and frees
+as described above.
+
+``drain_sequencer`` reads the packed image or the raw window, builds 512-bit
+lines with their 40-bit addresses, sends them to the spine with the last line
+marked, and then sends the completion.
+
+Top
+---
+
+``command_queue`` holds a two-entry skid buffer at the command port and a
+queue a lane, and sends each lane its commands as the lane returns credits.
+It counts the lines owed to each lane.
+
+``line_fanout`` holds the intake skid buffer and the per-lane line credits,
+and broadcasts each line along the spine in registered stages, with a valid
+for one lane. A line for a lane that is owed none is accepted and dropped.
+
+``write_merge`` is a registered tree: a station for each pair of lanes in a
+column, then one for the columns, then the port register. Each node is
+round-robin and takes one line a cycle. The final stage counts, for each
+lane, the last lines accepted at the write-stream handshake.
+
+``completion_merge`` and ``free_router`` carry completions in and freed slots
+out through the same column stations. A completion with outcome "packed" or
+"raw" is released to the port only when its lane's count of accepted last
+lines is above zero, and takes one from it. "No slot" and "disabled"
+completions take none and wait only behind earlier completions of their lane.
+
+``apb_registers`` runs on ``pclk``. It holds the bases and enables, the sticky
+error bits, and the status synchronizers, and reads the core's counters by a
+request and acknowledge handshake.
+
+Latencies
+---------
+
+Both figures are taken on an otherwise idle engine with ``wr_ready`` high,
+with the page's lines offered back to back.
+
+==========================  =================================================  =====
+figure                      from and to                                        value
+==========================  =================================================  =====
+line-to-drain latency       intake handshake of a page's first line to the     TBD
+                            first cycle of ``wr_valid`` for that page
+allocation latency          final page size registered to slot pointer          4
+                            registered
+==========================  =================================================  =====
