@@ -111,10 +111,10 @@ before the low word bits). Base-plus-delta writes the base, then deltas 0 to
 
 The packed size is ``L = ceil((1024 + total) / 512)`` lines of 64 bytes, where
 ``total`` is offset table entry 63. A page with ``L`` up to 56 (3,584 bytes)
-is stored packed in ``L`` lines; bits from the end of the stream to the end of
-line ``L - 1`` are zero. A page with ``L`` above 56 is stored raw: its 64 intake
-lines unchanged, in 64 lines. The smallest packed page (64 zero lines) takes 7
-lines.
+is stored packed in ``L`` lines, and bits from the end of the stream to the
+end of line ``L - 1`` are zero. A page with ``L`` above 56 is stored raw, as
+its 64 intake lines unchanged. The smallest packed page (64 zero lines) takes
+7 lines.
 
 Slot classes and allocation
 ---------------------------
@@ -139,7 +139,9 @@ A free pushes the slot index onto its class's list. A free and an allocation
 in the same cycle contend for the memory, and the allocation wins. A free
 into a list that holds 32 entries is dropped and sets the lane's
 ``FREE_OVERFLOW`` error bit. A disable empties all eight lists once the lane
-is idle, and software supplies the slots again after it re-enables the lane.
+is idle and before ``ENABLED`` falls, so that a slot can't be handed out twice
+after a base change or an APB reset. Software supplies the slots again after
+it re-enables the lane.
 
 Buffers
 -------
@@ -161,8 +163,8 @@ end of the 4 KB buffer, because an incompressible page can code to more than
 Lane pipeline
 -------------
 
-A complex lane unit is described here by its function; its stage counts are
-given in the table of latencies below.
+Each unit is described here by its function. Stage counts are left to the
+RTL, and the end-to-end figures are in "Latencies".
 
 ``line_buffer`` holds the lines that the spine sent to the lane, four entries
 of 512 bits, and hands them to the coder a beat at a time. It returns a line
@@ -232,3 +234,135 @@ line-to-drain latency       intake handshake of a page's first line to the     T
 allocation latency          final page size registered to slot pointer          4
                             registered
 ==========================  =================================================  =====
+
+Floorplan
+---------
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The lane outline is 1.6 times as wide as it is tall, with every pin on one
+long edge. Utilization counts standard cells, taps and macros over the core
+of the routed lane, as the sign-off placement figure does, and we aim for 52%.
+
+Sizing the core from the synthesized area alone would come out too small,
+because routing adds hold buffers in front of the memories and scan, and
+cells grow as timing is repaired. We therefore size it as::
+
+    core area = (1.15 * A_syn + A_hold + A_macro) / 0.52
+
+===========  ==========  ======================================================
+term         value       basis
+===========  ==========  ======================================================
+A_syn        3,600 um2   25,000 cells after synthesis, about 5,400 of them
+                         scan flops
+growth       1.15        ASAP7 blocks of this flow grew 8 to 24% in area from
+                         the scan netlist to routing
+A_hold       190 um2     about five hold buffers (0.058 um2 each) on each of
+                         the 634 memory inputs (74 on each 256x64 macro, 42 on
+                         the 256x32)
+A_macro      5,969 um2   eight 256x64 macros of 16.72 x 42 um and one 256x32
+                         of 8.36 x 42 um
+===========  ==========  ======================================================
+
+This gives 10,300 um2 of placed area and a core of 19,800 um2, or 178 x 111 um
+at 1.6:1. Over the whole 8 to 24% range of growth the routed utilization
+lands between 50.7% and 53.7%. The height is kept to an even number of
+0.27 um rows, so that the mirrored copies keep their rails in step with the
+top's rows. The outline is set again from the routed area of the first full
+pass at RTL freeze.
+
+The eight buffer macros form one row along the edge opposite the pins (the
+north edge for a lane placed as in the upper row). The macros have all their
+pins on one side, on M4. Each buffer's two macros are therefore mirrored to
+face each other across a 6 um pin channel, and neighbouring pairs stand back
+to back. The row is 8 x 16.72 + 4 x 6 = 157.8 um wide and sits flush with the
+north and west edges. That leaves a strip of about 20 um at the east end,
+wide enough for cell rows with taps. The row plus its channels is a lower
+bound on the lane width. The formula stays above it over the whole range of
+dictionary depths (about 174 um at a depth of 8).
+
+The free-list macro stands flush with the east edge in the logic band, with
+its pins facing west to the allocator. Every macro has a 2 um halo, and the
+pin channels take hard placement blockages, so they carry routing only. The
+macros obstruct M1 to M4, and escape routing runs over them on M5 and M6.
+
+The logic band below the row is about 67 um tall. Units are placed in
+data-flow order from west to east:
+
+* ``line_buffer`` and ``word_coder`` over the line input pins
+* ``bit_packer`` and ``offset_table`` in the middle
+* ``drain_sequencer`` over the write and completion pins
+* ``slot_allocator`` beside the free-list macro, using the strip at the east
+  end of the row
+
+Because the buffers are a pool, every buffer is written by the line buffer and
+the packer and read by the drain. The address and write-data registers of each
+buffer are placed under its pin channel, and the beat and drain buses run
+along the band under the row.
+
+The pin edge holds 1,221 pins (see the Interface, "Lane pins"). They sit on
+the vertical layers M3 and M5, no closer than every sixth M3 track (0.216 um)
+and every fourth M5 track (0.192 um). The middle 170 um of the edge then holds
+about 1,670 pins, over a third more than needed. The line input takes the west
+part of the edge and the write output and completion the east part, with the
+freed-slot pins at the east end by the allocator. ``clk``, ``rst_n``,
+``wake``, the command, configuration, status and scan pins lie in between,
+with ``clk`` at the centre of the edge.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The lanes stand in two rows of four about a horizontal spine. The upper row
+holds lanes 0 to 3 from west to east, placed R0 with their pins facing south.
+The lower row holds lanes 4 to 7, placed MX with their pins facing north.
+Column ``c`` holds lanes ``c`` and ``c + 4``, and the spine serves both from
+one station between them. Channels between neighbouring lanes are 10 um
+wide and carry routing only. The lanes abut the spine.
+
+The spine is sized by its horizontal wiring, not by its cells. The busiest cut
+is just west of the centre, where the west columns' write legs meet the final
+merge node:
+
+=====================================================  =====
+nets crossing the cut                                  count
+=====================================================  =====
+write legs of columns 0 and 1 (data, address, valid,   1,116
+last, lane, credit)
+line broadcast (data, valid, lane)                     516
+completion legs of columns 2 and 3 to the west end     130
+freed-slot legs of columns 2 and 3                     66
+commands for lanes 2, 3, 6 and 7                       36
+base, enable, status and events of lanes 2, 3, 6, 7    144
+credits, wake, last-line counts, resets and scan       about 40
+total                                                  about 2,050
+=====================================================  =====
+
+The horizontal layers M2, M4 and M6 (pitches 0.036, 0.048 and 0.064 um) give
+64 tracks a micron. We count on half of the M4 and M6 tracks and a quarter of
+M2, because the cells' own wiring and the grid take the rest. That leaves about
+25 tracks a micron, so the spine needs about 80 um. Its cells (about 22,000,
+see "Size") cover only about 5% of it.
+
+The die is then 4 x 178 + 3 x 10 = 742 um of lanes and channels wide and
+2 x 111.3 + 80 = 303 um tall. With a 5 um margin at each edge for the pins, the
+estimate is about 752 x 313 um (0.235 mm2).
+
+The intake and write-stream pins (1,071) sit centred on the south edge on M7,
+one on every fourth track (0.256 um), which spans 274 um within the 366 um of
+lanes 5 and 6. Their wires run north on M7 over those two lanes, whose own
+routing stops at M6, to the port registers at the spine centre, about 150 um
+away. ``clk`` enters at the centre of the south edge and runs north in the
+channel between lanes 5 and 6.
+
+The command, completion, freed-slot, APB and scan ports, ``pclk``, ``rst_n``
+and ``presetn`` (264 pins) are on the west edge on M4 and M6, within the
+spine's 80 um. At 0.192 um on one layer alone they would take 51 um.
+
+In the spine, the logic is placed by where its wires go:
+
+* at the west end, ``command_queue``, the completion port, the entry of
+  ``free_router``, ``apb_registers`` and the reset synchronizers
+* at the centre, ``line_fanout`` and the final ``write_merge`` node with the
+  intake and write-stream port registers
+* at each column's centre, that column's station
