@@ -366,3 +366,179 @@ In the spine, the logic is placed by where its wires go:
 * at the centre, ``line_fanout`` and the final ``write_merge`` node with the
   intake and write-stream port registers
 * at each column's centre, that column's station
+
+Layers and threshold voltages
+-----------------------------
+
+Lane signals use M1 to M6 and top signals M1 to M7, while M8 and M9 carry
+power. Flops and clock buffers use LVT, most other logic RVT. SLVT is used
+only where timing needs it, and stays under 25% of the cells at each level.
+
+Clocking
+--------
+
+Gating and the always-on stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` reaches each lane ungated. Inside the lane, the whole clock tree hangs
+below one root clock gate at the clock pin. A small always-on stage beside it,
+a handful of flops on the ungated clock, holds the gate open under the
+conditions that the Interface gives in "Lane pins". The two cycles by which
+``wake`` leads a transfer cover the stage's own input register and the gate's
+latch. Note that the reset term is what lets a synchronous reset reach an idle
+lane, because with the gate closed its flops would see no edge.
+
+Synthesis infers further gates on register groups. Each takes the place of a
+tree level rather than adding one. Every gate takes ``scan_en`` on its test
+enable.
+
+In an idle lane only the always-on stage and the gate's clock input toggle.
+The idle limit (15% of full-load standard-cell power) leaves no room for an
+ungated trunk in a lane, so nothing else may hang on the ungated clock. The
+top's H-tree runs ungated and is, with leakage, the main idle load.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements cap the insertion delay at 595 ps, to balance with the
+memory fabric. We budget it at the slow corner as follows:
+
+=============================  ======  ========================================
+segment                        budget  basis
+=============================  ======  ========================================
+``clk`` pin to the lane clock  270 ps  about 480 um from the south pin to the
+pins (top)                             spine centre, along the H-tree and to
+                                       the lane pin
+lane clock pin to its flops    290 ps  root gate, two buffer levels, one
+and macros                             inferred gate, a leaf buffer and about
+                                       35 ps of wire come to about 245 ps
+margin                         35 ps
+total                          595 ps
+=============================  ======  ========================================
+
+The buffer macros and the free-list macro hang on the same tree as the flops
+and are balanced with them. A separate macro tree would skew them by 100 ps or
+more against their input registers and multiply the hold buffers.
+
+A clock tree trial on the placed lane confirms its latency before the top's
+tree is built. The top is balanced to the routed lane's latency, because a
+latency taken from an earlier stage can be off by tens of picoseconds, which
+turns into hold misses across the boundary.
+
+================================================  =================
+skew budget                                       limit
+================================================  =================
+between any two clock pins inside a lane          40 ps
+between the eight lane clock pins                 20 ps
+the top's own flops against the mean latency of   within 40 ps
+the lanes' flops
+registers on top port paths against their mean    within 30 ps
+================================================  =================
+
+Two flops in different lanes differ by at most 20 + 40 = 60 ps. A top flop lies
+within 40 ps of the lanes' mean, and a lane flop within about 30 ps of it (half
+the 60 ps spread), so the worst pair is about 70 ps against the 100 ps limit
+through the hierarchy. The flat skew check measures the real figure.
+
+The top's tree is an H-tree. From the pin it runs north between lanes 5 and 6
+to the spine centre. There it branches east and west to points 188 um away,
+and each of those branches again to two column taps 94 um on either side, so
+every tap is 282 um of wire from the centre. Each column tap feeds the clock
+pins of the lanes above and below it, 40 um away, and the spine flops of its
+column through their own leaf buffers.
+
+``pclk`` has a small tree of its own at the west end, well inside the same
+caps. It needs no balance with ``clk``.
+
+Scan shift clocks
+~~~~~~~~~~~~~~~~~
+
+In the shift mode both ``clk`` and ``pclk`` run at 100 MHz from their own
+pins. ``scan_en`` opens every clock gate through its test enable, the lanes'
+root gates included, so the always-on stage plays no part in shift.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ===========  =====================================
+signal                         direction    scheme
+=============================  ===========  =====================================
+``LANE_ENABLE`` bits           pclk to clk  two-flop synchronizer for each bit
+``LANE_BASE``                  pclk to clk  held data, captured on the rising
+                                            edge of the synchronized enable
+``ENABLED``, ``BUSY``,         clk to pclk  two-flop synchronizer for each bit
+``CORE_RESET``
+error events                   clk to pclk  toggle synchronizer for each bit
+counter read                   both         request and acknowledge toggles,
+                                            each synchronized, with the counter
+                                            value held until acknowledged
+``rst_n``, ``presetn``         async        two-flop synchronizer into own domain
+=============================  ===========  =====================================
+
+Held data must settle within one period of the receiving clock (1 ns into
+``clk``, 10 ns into ``pclk``), which is shorter than the two-flop delay of the
+signal that qualifies it. Every such path carries that bound in the
+constraints.
+
+Power
+-----
+
+=====  ================  ======================================================
+level  layers            use
+=====  ================  ======================================================
+lane   M1, M2            rails along the cell rows
+lane   M5                vertical straps across the lane, over the macros too,
+                         where they drop to the macros' M4 supply stripes
+lane   M6                horizontal straps, which are the lane's power pins
+top    M1, M2, M5, M6    the spine's own grid, built as in a lane
+top    M7                straps over the lanes that drop to each lane's M6
+top    M8, M9            die-wide straps, M9 under the bumps
+=====  ================  ======================================================
+
+Every macro gets at least two M5 straps of each rail.
+
+The limit is 3% static drop on each rail, and a cell in a lane sees the top's
+drop at the lane's M6 pins plus the lane's own. We share it out as 1.0% inside
+a lane and 2.0% at the top. The top gets the larger share because the whole
+die's current passes through its thin M9 from the bumps, while a lane's
+current spreads over a short grid. Each level's analysis holds its own share,
+the lane's with an ideal supply at its M6 pins.
+
+For the drop analysis each 256x64 macro draws 2.0 mW and each 256x32 1.2 mW at
+full rate. That is 17.2 mW a lane and 137.6 mW for the engine. These are given
+figures, not the output of a memory model, so the share of the drop that rests
+on them is an estimate. Standard-cell power comes from the activity of the
+sustained workload run.
+
+The top is fed from a bump array with a 50 um pitch for each rail and 16 um
+pads, about 15 x 6 = 90 bumps a rail over the die. Each bump is modelled as
+the M9 strap segments under its pad rather than as one point, because M9 is
+thin and a single point overstates the drop around it. The M9 straps are
+spaced so that every pad covers at least two straps of its rail.
+
+Scan
+----
+
+Every flop is a scan flop. The ASAP7 scan flop has only an inverted output, so
+every stage inverts and a chain returns its input inverted when its length is
+odd. The shift test allows for each chain's parity. Chains don't mix clocks
+and never end on a synchronizer's first stage. ``scan_en`` is distributed
+through a buffer tree at each level.
+
+Each lane has four chains of about 1,350 flops (5,400 / 4). The top has 33
+chains:
+
+===========  =====  ==========================================================
+chain        clock  contents
+===========  =====  ==========================================================
+4L + k       clk    top flops, then lane ``L`` chain ``k``, then more top flops
+(0 to 31)
+32           pclk   the register bank and the ``pclk`` side of the crossings
+===========  =====  ==========================================================
+
+No chain may exceed 2,000 flops. The top's own ``clk`` flops (about 8,000,
+mostly the 512-bit broadcast and merge stages) add about 250 to each chain,
+which comes to about 1,600. A dictionary of 32 entries adds 512 flops a lane,
+or 128 a chain, and still leaves about 270 flops of room. Chain 32 holds about
+400. The chains are stitched by location after the first global placement, so
+the order inside a lane is fixed when the lane is handed to the top.
