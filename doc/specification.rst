@@ -542,3 +542,170 @@ which comes to about 1,600. A dictionary of 32 entries adds 512 flops a lane,
 or 128 a chain, and still leaves about 270 flops of room. Chain 32 holds about
 400. The chains are stitched by location after the first global placement, so
 the order inside a lane is fixed when the lane is handed to the top.
+
+Size
+----
+
+The requirements plan about 212,000 placed cells (25,000 a lane and 12,000 of
+the top's own, both after synthesis). These are estimates, and placement adds
+to both:
+
+=============================================  ============  ============
+item                                           lane          top (own)
+=============================================  ============  ============
+after synthesis                                25,000        12,000
+hold buffers on memory inputs                  about 3,200
+repeaters, scan hold repair and clock buffers  about 1,300   about 10,000
+after placement                                about 29,500  about 22,000
+=============================================  ============  ============
+
+Most of the top's growth is repeaters on its 512-bit legs, which need one
+every 90 um or so. Eight lanes and the top would then place about 258,000
+cells, about 22% over plan.
+
+``DICTIONARY_DEPTH`` moves the size most, and throughput does not depend on
+it. It is a power of two (8, 16 or 32), because a match carries
+``log2(DICTIONARY_DEPTH)`` index bits. We estimate about 350 cells an entry:
+32 flops, four 32-bit comparators and a five-way shift select for each bit.
+The depth is set as follows:
+
+1. Synthesize the lane at depths 8, 16 and 32, which gives the cells an entry.
+2. Count the lane and the top at the first synthesis and again at the first
+   placement, at a depth of 16, and record both in the run records.
+3. Take the engine's placed count as 8 times the lane's plus the top's, and
+   choose the depth that brings it nearest 212,000.
+4. If it is still off with the depth at a bound, restate the planned size.
+
+With the estimates above, a depth of 8 saves about 2,800 cells a lane and
+brings the engine to about 236,000. That is still 11% over, so we expect to
+restate the size, but the first counts decide. Nothing is padded and no
+function is cut to reach a count. The packed size depends on the depth, so
+the reference model takes the same depth as the RTL.
+
+The sign-off limits plan 50,000 cells for the lane and 24,000 for the top, and
+fail a synthesized netlist above 1.5 times that. No depth from 8 to 32 comes
+near either bound.
+
+Timing budgets at the boundaries
+--------------------------------
+
+Top ports
+~~~~~~~~~
+
+Every top port is registered on the engine's side, and the registers sit by
+the pins. Input and output delays count from the mean clock
+arrival at the port registers (see "Clocking" for their 30 ps window). The
+minimum delays are 0, and each port is driven by a BUFx4 cell and loaded with
+5 fF.
+
+==================================  =====  =============  ====================
+interface                           clock  input and      left inside after
+                                           output delay   30 ps uncertainty
+==================================  =====  =============  ====================
+intake                              clk    400 ps         570 ps
+write stream                        clk    450 ps         520 ps
+command, completion, freed slot     clk    550 ps         420 ps
+APB                                 pclk   4.5 ns         5.47 ns
+``scan_in``, ``scan_out``,          both   4.5 ns         5.47 ns
+``scan_en`` (shift mode)
+==================================  =====  =============  ====================
+
+The intake and write-stream paths are the long ones, about 150 um of M7 over
+the lower row and a buffer or two, which fits easily in 520 ps. The west-edge
+ports have their registers within a few microns of the pins. ``scan_en`` is
+held at 0 in the functional mode and timed as an input in the shift mode. The
+requirements give no budget for the scan ports, so we use the APB figure,
+which leaves the tester half of the 10 ns period.
+
+Lane pins
+~~~~~~~~~
+
+Every lane pin but ``clk`` is registered inside the lane, and the spine
+registers its side too, so a path across the boundary is a flop, some wire
+and a flop. We split the cycle evenly. The lane is timed with 500 ps of input
+and output delay on every functional pin, counted from the mean clock arrival
+at its registers, as at the top ports. Each side then has 470 ps for
+clock-to-output and wire. The spine's registers for a lane sit within about
+50 um of its pins, so neither side comes near its share.
+
+In the shift mode the lane's scan pins and ``scan_en`` get 5 ns each.
+``scan_en`` is held at 0 in the functional mode.
+
+The lane's timing views carry these budgets to the top. Flat timing across the
+hierarchy then checks the real crossing paths with their parasitics at the
+slow and fast corners. Hold across the boundary reads a few picoseconds worse
+flat than in the lane alone, so we keep about 6 ps of hold margin in the lane.
+
+Verification plan
+-----------------
+
+The reference model is written in Python from this specification and the
+Interface before the RTL. For each page it gives the line modes and sizes, the
+packed image, the slot class and slot taken from its own copy of the free
+lists, the write addresses, the completion fields, and the line-to-drain and
+allocation latencies. It also decodes every packed image back to the 64 lines
+with a decoder that rebuilds the dictionary word by word, and fails when they
+differ from the page sent.
+
+The top-level testbench is written from the Interface and this specification
+by an engineer other than the RTL's author. It is self-checking: every write
+(address, data and order within its lane), every completion (fields, and for
+"packed" and "raw" its place after the page's last write), the error bits and
+the counters are compared with the model. The lane is tested where it stands,
+by this bench. Its runs:
+
+================  ============================================================
+run               what it drives and checks
+================  ============================================================
+workload          Pages over all eight lanes with a realistic mix of zero,
+                  compressible and incompressible pages, ending in an idle
+                  window. It prints ``FIGURE intake_lines_per_kcycle``, which
+                  must be at least 1,000, and gives the activity for power.
+raw4              Incompressible pages on four lanes in rotation at full rate.
+                  In steady state ``in_ready`` never falls.
+mixed             Pages of random and zero lines that still pack, the line
+                  0x4000_1000 + 4i, a page whose lines alternate modes, beats
+                  with matches inside the beat, an all-zero page (7 lines), and
+                  pages just at and just above 3,584 bytes.
+alloc             Empty classes that fall through to larger ones, "no slot",
+                  frees meeting allocations, a free into a full list and a
+                  free to a disabled lane.
+backpressure      Long stretches of ``wr_ready`` low with ``cpl_ready`` high,
+                  and random ready patterns on every output.
+core_reset        A core reset alone in mid-traffic with one lane idle, then an
+                  allocation in that lane. It also covers leftover lines of
+                  dropped pages (``LINE_DROPPED``), counter reads during the
+                  reset and an access in the first cycle after it ends.
+apb_reset         An APB reset alone in mid-traffic, with every write address
+                  checked against the captured base, and an access in the first
+                  cycle after it ends. It also covers a base write to an
+                  enabled lane and an enable write before ``ENABLED`` falls.
+disable           A lane disabled with traffic queued for it, its free lists
+                  emptied, frees dropped while it is off, and a re-enable with
+                  a new base.
+latency           Single pages on an idle engine with ``wr_ready`` high. It
+                  prints ``FIGURE line_to_drain_cycles`` and
+                  ``FIGURE alloc_latency_cycles``, taken from port timing,
+                  which must equal the model's (the allocation figure at most
+                  4).
+================  ============================================================
+
+The packer's RTL also asserts that its accumulator never overflows.
+
+The sign-off command runs the bench on the RTL and on the netlists, and checks
+coverage, mutants, equivalence, crossings, timing, the grid, drop, DRC and
+LVS. Our own scripts cover the rest:
+
+* a shift simulation through each of the 33 chains, allowing for inversion
+* a short four-state simulation in which no control output is unknown after
+  either reset
+* flat timing across the hierarchy at the slow and fast corners
+* insertion delay and skew at each level and flat, against the budgets above
+* utilization of the routed lane, and the Vt mix and idle power at each level
+* a check that no netlist names the withdrawn ``fakeram_256x128``
+* in CI, a check of the placed design and the flow's settings against this
+  floorplan and the scan plan (utilization, keep-outs, pin sides, macro
+  orientation, chains and routing layers)
+
+The idle power figure is taken over the workload's idle window, against its
+full-load stretch.
