@@ -1,0 +1,163 @@
+Design review
+=============
+
+Each row is a fault shown in the plan by working a concrete case through it,
+with the fix that the specification now carries and the run or check that
+covers it. Rows R1 to R11 came from the review before design work, and rows D1
+to D5 from a later reading of the plan. Runs are those of the top-level
+testbench (Specification, "Verification plan"). "Planned" marks a test that
+has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A beat of four literals codes to 136 bits (138 with the line header),
+       more than the 128 bits a cycle that the packed image takes. A page of
+       30 random and 34 zero lines packs to about 2.3 KB (class 4), yet the
+       packer's backlog outgrows a 256-bit accumulator and bits are lost.
+     - high
+     - Raw line mode behind a 2-bit header caps a line at 514 bits. The
+       chunk-length add is 8 bits and the accumulator 384 bits, writing one
+       word a cycle.
+     - mixed run, bit for bit against the model, and an RTL assertion on the
+       accumulator (planned)
+   * - R2
+     - The mode is chosen after the fourth beat, but beats 0 to 2 were already
+       appended in dictionary mode. The line 0x4000_1000 + 4i codes to 261
+       bits that way and to 162 in base-plus-delta, so the offset table and
+       the image disagree.
+     - high
+     - A one-line holding stage ahead of the append. The model includes its
+       latency.
+     - mixed run, with that line and a page whose lines alternate modes
+       (planned)
+   * - R3
+     - Four lanes in rotation on incompressible pages. Page N+1 waits for page
+       N-1's 256-cycle drain, so a lane takes 64 lines in about 263 cycles and
+       the intake falls to about 0.97 lines a cycle.
+     - high
+     - The four buffers form a pool, and at page end the buffer that will not
+       be drained is freed at once. The line buffer depth covers the credit
+       loop.
+     - raw4 run (no ``in_ready`` gap in steady state) and the workload's
+       throughput figure (planned)
+   * - R4
+     - With ``wr_ready`` low for many cycles and ``cpl_ready`` high, lane 2's
+       completion reaches the port about 17 cycles before its last line is
+       accepted, and the host may read stale data from the slot.
+     - high
+     - Last-line mark through ``write_merge``. Per-lane counts of accepted
+       last lines release the completions.
+     - backpressure run (planned)
+   * - R5
+     - A core reset while a lane is idle. Its root clock gate is closed, so
+       the synchronous reset sees no edge and the free-list pointers survive.
+     - high
+     - The always-on stage registers ``rst_n`` and holds the root gate open
+       during reset and for one cycle after.
+     - core_reset run with one lane idle, then an allocation in it, and the
+       four-state reset check (planned)
+   * - R6
+     - An APB reset while lane 3 is mid-page. Enable and base reset on one
+       edge, and a level-enabled capture samples 31 changing bits, so the
+       lane's remaining pages land in another lane's region. A base write to
+       an enabled lane does the same.
+     - high
+     - The base is captured only on the rising edge of the synchronized
+       enable and held until the lane is idle. A base write to an enabled
+       lane completes with ``apb_pslverr``.
+     - apb_reset run, checking every write address (planned)
+   * - R7
+     - A command for a disabled lane is accepted but never dispatched. Its
+       lines stop at the head of the intake and all eight lanes stall, which
+       the first command after an APB reset already does.
+     - medium
+     - A page that reaches a disabled lane is consumed at the normal rate
+       and completed as "disabled" with nothing written. Per-lane busy status
+       in the register bank.
+     - disable run, with traffic queued for the lane and a re-enable with a
+       new base (planned)
+   * - R8
+     - A macro row of nine macros with five 6 um channels is 172.1 um wide
+       against a 171.6 um core, and narrower cores follow a smaller
+       dictionary.
+     - high
+     - The free-list macro leaves the row for the east edge of the logic
+       band. The row is 157.8 um, and row plus channels bounds the width.
+     - floorplan check in CI (planned)
+   * - R9
+     - A core sized from synthesized area at 52% routes at 54.6 to 57.7%,
+       because of hold buffers on 634 memory inputs and 8 to 24% growth.
+     - medium
+     - The core is sized as (1.15 times synthesized area plus 190 um2 plus
+       macros) / 0.52, and 52% is judged on the routed lane.
+     - utilization check on each routed lane, outline set at RTL freeze
+       (planned)
+   * - R10
+     - Root gate, two buffers, an inferred gate, a leaf buffer and about
+       35 ps of wire make the lane's tree about 245 ps, over a 230 ps budget,
+       with 0 to 50 ps left of the 595 ps cap.
+     - medium
+     - Budget split as 270 ps top, 290 ps lane and 35 ps margin. Inferred
+       gates replace a tree level, and a lane tree trial comes before the
+       top's tree.
+     - insertion delay and skew check at both levels and flat (planned)
+   * - R11
+     - The top's registered merge tree, skid buffers and repeaters for the
+       512-bit broadcast make about 22,000 cells rather than 12,000, and the
+       lanes place at about 30,000.
+     - medium
+     - Size restated. The dictionary depth is set from the first synthesis
+       and placement counts, and nothing is padded or cut.
+     - cell counts in the run records at the first synthesis and placement
+       (planned)
+   * - D1
+     - Setting a lane's enable with a new base while the lane still drains
+       from its last disable splits a page or keeps the old base in use.
+     - high
+     - Base and enable writes complete with ``apb_pslverr`` until the
+       synchronized ``ENABLED`` status shows that the lane has seen the
+       disable and is idle (Interface, "Registers").
+     - apb_reset and disable runs (planned)
+   * - D2
+     - Free lists that survive an APB reset or a base change let one slot be
+       allocated twice.
+     - high
+     - A disable empties the free lists once the lane is idle and before
+       ``ENABLED`` falls. Software supplies the slots again.
+     - disable run (planned)
+   * - D3
+     - After a core reset, a leftover intake line of an interrupted page
+       becomes the first line of the next page.
+     - high
+     - Lines owed are counted per lane from accepted commands. A line for a
+       lane owed none is accepted and dropped with ``LINE_DROPPED``, and the
+       host abandons interrupted pages.
+     - core_reset run (planned)
+   * - D4
+     - Matches within a beat had no defined entry numbering, and no test
+       decoded a packed image.
+     - high
+     - Entry numbers are those of a decoder that updates word by word
+       (Specification, "Line coding"). The reference model decodes every
+       packed image.
+     - every bench run, through the model's decoder (planned)
+   * - D5
+     - A "no slot" or "disabled" completion waits for a last-line count that
+       never comes and blocks the completions behind it.
+     - medium
+     - Only "packed" and "raw" completions take a count.
+     - disable and alloc runs (planned)
+
+Also worked through and found sound: allocation in four cycles, 16-bit
+offsets, write-stream capacity against all-raw demand, macro sizes against
+the kit, pin counts against the lane edge, the south-edge wiring over the
+lower lanes, port budgets with at least 300 ps of slack, the drop split, and
+the SLVT and idle estimates.
