@@ -241,7 +241,7 @@ Floorplan
 Lane floorplan
 ~~~~~~~~~~~~~~
 
-The lane outline is 1.6 times as wide as it is tall, with every pin on one
+The lane outline is 1.6 times as wide as it is tall, with all its pins on one
 long edge. Utilization counts standard cells, taps and macros over the core
 of the routed lane, as the sign-off placement figure does, and we aim for 52%.
 
@@ -283,9 +283,9 @@ bound on the lane width. The formula stays above it over the whole range of
 dictionary depths (about 174 um at a depth of 8).
 
 The free-list macro stands flush with the east edge in the logic band, with
-its pins facing west to the allocator. Every macro has a 2 um halo, and the
-pin channels take hard placement blockages, so they carry routing only. The
-macros obstruct M1 to M4, and escape routing runs over them on M5 and M6.
+its pins facing west to the allocator. Each macro has a 2 um halo. The pin
+channels take hard placement blockages and carry routing only. The macros
+obstruct M1 to M4, and escape routing runs over them on M5 and M6.
 
 The logic band below the row is about 67 um tall. Units are placed in
 data-flow order from west to east:
@@ -296,7 +296,7 @@ data-flow order from west to east:
 * ``slot_allocator`` beside the free-list macro, using the strip at the east
   end of the row
 
-Because the buffers are a pool, every buffer is written by the line buffer and
+Because the buffers are a pool, each of them is written by the line buffer and
 the packer and read by the drain. The address and write-data registers of each
 buffer are placed under its pin channel, and the beat and drain buses run
 along the band under the row.
@@ -338,10 +338,10 @@ credits, wake, last-line counts, resets and scan       about 40
 total                                                  about 2,050
 =====================================================  =====
 
-The horizontal layers M2, M4 and M6 (pitches 0.036, 0.048 and 0.064 um) give
-64 tracks a micron. We count on half of the M4 and M6 tracks and a quarter of
-M2, because the cells' own wiring and the grid take the rest. That leaves about
-25 tracks a micron, so the spine needs about 80 um. Its cells (about 22,000,
+The horizontal layers M2, M4 and M6 (pitches 0.036, 0.048 and 0.064 um) give 64
+tracks a micron. We count on half of the M4 and M6 tracks and a quarter of M2,
+because the cells' local wiring and the grid take the rest. That leaves about
+25 tracks a micron, and the spine needs about 80 um. Its cells (about 22,000,
 see "Size") cover only about 5% of it.
 
 The die is then 4 x 178 + 3 x 10 = 742 um of lanes and channels wide and
@@ -350,7 +350,7 @@ estimate is about 752 x 313 um (0.235 mm2).
 
 The intake and write-stream pins (1,071) sit centred on the south edge on M7,
 one on every fourth track (0.256 um), which spans 274 um within the 366 um of
-lanes 5 and 6. Their wires run north on M7 over those two lanes, whose own
+lanes 5 and 6. Their wires run north on M7 over those two lanes, whose
 routing stops at M6, to the port registers at the spine centre, about 150 um
 away. ``clk`` enters at the centre of the south edge and runs north in the
 channel between lanes 5 and 6.
@@ -384,17 +384,17 @@ Gating and the always-on stage
 below one root clock gate at the clock pin. A small always-on stage beside it,
 a handful of flops on the ungated clock, holds the gate open under the
 conditions that the Interface gives in "Lane pins". The two cycles by which
-``wake`` leads a transfer cover the stage's own input register and the gate's
+``wake`` leads a transfer cover the stage's input register and the gate's
 latch. Note that the reset term is what lets a synchronous reset reach an idle
 lane, because with the gate closed its flops would see no edge.
 
 Synthesis infers further gates on register groups. Each takes the place of a
-tree level rather than adding one. Every gate takes ``scan_en`` on its test
+tree level rather than adding one. All gates take ``scan_en`` on their test
 enable.
 
 In an idle lane only the always-on stage and the gate's clock input toggle.
 The idle limit (15% of full-load standard-cell power) leaves no room for an
-ungated trunk in a lane, so nothing else may hang on the ungated clock. The
+ungated trunk in a lane. Nothing else may hang on the ungated clock. The
 top's H-tree runs ungated and is, with leakage, the main idle load.
 
 Insertion delay and skew
@@ -430,39 +430,39 @@ skew budget                                       limit
 ================================================  =================
 between any two clock pins inside a lane          40 ps
 between the eight lane clock pins                 20 ps
-the top's own flops against the mean latency of   within 40 ps
+flops of the top against the mean latency of      within 40 ps
 the lanes' flops
 registers on top port paths against their mean    within 30 ps
 ================================================  =================
 
 Two flops in different lanes differ by at most 20 + 40 = 60 ps. A top flop lies
 within 40 ps of the lanes' mean, and a lane flop within about 30 ps of it (half
-the 60 ps spread), so the worst pair is about 70 ps against the 100 ps limit
+the 60 ps spread). The worst pair is then about 70 ps against the 100 ps limit
 through the hierarchy. The flat skew check measures the real figure.
 
 The top's tree is an H-tree. From the pin it runs north between lanes 5 and 6
 to the spine centre. There it branches east and west to points 188 um away,
-and each of those branches again to two column taps 94 um on either side, so
-every tap is 282 um of wire from the centre. Each column tap feeds the clock
-pins of the lanes above and below it, 40 um away, and the spine flops of its
-column through their own leaf buffers.
+and each of those branches again to two column taps 94 um on either side. Each
+tap is then 282 um of wire from the centre. It feeds the clock pins of the
+lanes above and below it, 40 um away, and the spine flops of its column
+through leaf buffers.
 
-``pclk`` has a small tree of its own at the west end, well inside the same
+``pclk`` has a small separate tree at the west end, well inside the same
 caps. It needs no balance with ``clk``.
 
 Scan shift clocks
 ~~~~~~~~~~~~~~~~~
 
-In the shift mode both ``clk`` and ``pclk`` run at 100 MHz from their own
-pins. ``scan_en`` opens every clock gate through its test enable, the lanes'
-root gates included, so the always-on stage plays no part in shift.
+In the shift mode both ``clk`` and ``pclk`` run at 100 MHz from their
+pins. ``scan_en`` opens all clock gates through their test enable, the lanes'
+root gates included. The always-on stage therefore plays no part in shift.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=============================  ===========  =====================================
+=============================  ===========  ====================================
 signal                         direction    scheme
-=============================  ===========  =====================================
+=============================  ===========  ====================================
 ``LANE_ENABLE`` bits           pclk to clk  two-flop synchronizer for each bit
 ``LANE_BASE``                  pclk to clk  held data, captured on the rising
                                             edge of the synchronized enable
@@ -472,13 +472,13 @@ error events                   clk to pclk  toggle synchronizer for each bit
 counter read                   both         request and acknowledge toggles,
                                             each synchronized, with the counter
                                             value held until acknowledged
-``rst_n``, ``presetn``         async        two-flop synchronizer into own domain
-=============================  ===========  =====================================
+``rst_n``, ``presetn``         async        two-flop synchronizer in its domain
+=============================  ===========  ====================================
 
 Held data must settle within one period of the receiving clock (1 ns into
 ``clk``, 10 ns into ``pclk``), which is shorter than the two-flop delay of the
-signal that qualifies it. Every such path carries that bound in the
-constraints.
+signal that qualifies it. The constraints carry that bound on each such
+path.
 
 Power
 -----
@@ -490,19 +490,19 @@ lane   M1, M2            rails along the cell rows
 lane   M5                vertical straps across the lane, over the macros too,
                          where they drop to the macros' M4 supply stripes
 lane   M6                horizontal straps, which are the lane's power pins
-top    M1, M2, M5, M6    the spine's own grid, built as in a lane
+top    M1, M2, M5, M6    the spine's grid, built as in a lane
 top    M7                straps over the lanes that drop to each lane's M6
 top    M8, M9            die-wide straps, M9 under the bumps
 =====  ================  ======================================================
 
-Every macro gets at least two M5 straps of each rail.
+Each macro gets at least two M5 straps of each rail.
 
 The limit is 3% static drop on each rail, and a cell in a lane sees the top's
-drop at the lane's M6 pins plus the lane's own. We share it out as 1.0% inside
-a lane and 2.0% at the top. The top gets the larger share because the whole
-die's current passes through its thin M9 from the bumps, while a lane's
-current spreads over a short grid. Each level's analysis holds its own share,
-the lane's with an ideal supply at its M6 pins.
+drop at the lane's M6 pins plus the drop inside the lane. We share it out as
+1.0% inside a lane and 2.0% at the top. The top gets the larger share because
+the whole die's current passes through its thin M9 from the bumps, while a
+lane's current spreads over a short grid. Each level's analysis is held to its
+share, the lane's with an ideal supply at its M6 pins.
 
 For the drop analysis each 256x64 macro draws 2.0 mW and each 256x32 1.2 mW at
 full rate. That is 17.2 mW a lane and 137.6 mW for the engine. These are given
@@ -514,13 +514,13 @@ The top is fed from a bump array with a 50 um pitch for each rail and 16 um
 pads, about 15 x 6 = 90 bumps a rail over the die. Each bump is modelled as
 the M9 strap segments under its pad rather than as one point, because M9 is
 thin and a single point overstates the drop around it. The M9 straps are
-spaced so that every pad covers at least two straps of its rail.
+spaced so that each pad covers at least two straps of its rail.
 
 Scan
 ----
 
-Every flop is a scan flop. The ASAP7 scan flop has only an inverted output, so
-every stage inverts and a chain returns its input inverted when its length is
+All flops are scan flops. The ASAP7 scan flop has only an inverted output.
+Each stage inverts, and a chain returns its input inverted when its length is
 odd. The shift test allows for each chain's parity. Chains don't mix clocks
 and never end on a synchronizer's first stage. ``scan_en`` is distributed
 through a buffer tree at each level.
@@ -536,7 +536,7 @@ chain        clock  contents
 32           pclk   the register bank and the ``pclk`` side of the crossings
 ===========  =====  ==========================================================
 
-No chain may exceed 2,000 flops. The top's own ``clk`` flops (about 8,000,
+No chain may exceed 2,000 flops. The top's ``clk`` flops (about 8,000,
 mostly the 512-bit broadcast and merge stages) add about 250 to each chain,
 which comes to about 1,600. A dictionary of 32 entries adds 512 flops a lane,
 or 128 a chain, and still leaves about 270 flops of room. Chain 32 holds about
@@ -546,12 +546,12 @@ the order inside a lane is fixed when the lane is handed to the top.
 Size
 ----
 
-The requirements plan about 212,000 placed cells (25,000 a lane and 12,000 of
-the top's own, both after synthesis). These are estimates, and placement adds
+The requirements plan about 212,000 placed cells (25,000 a lane and 12,000 in
+the top itself, both after synthesis). These are estimates, and placement adds
 to both:
 
 =============================================  ============  ============
-item                                           lane          top (own)
+item                                           lane          top
 =============================================  ============  ============
 after synthesis                                25,000        12,000
 hold buffers on memory inputs                  about 3,200
@@ -592,7 +592,7 @@ Timing budgets at the boundaries
 Top ports
 ~~~~~~~~~
 
-Every top port is registered on the engine's side, and the registers sit by
+All top ports are registered on the engine's side, and the registers sit by
 the pins. Input and output delays count from the mean clock
 arrival at the port registers (see "Clocking" for their 30 ps window). The
 minimum delays are 0, and each port is driven by a BUFx4 cell and loaded with
@@ -620,13 +620,13 @@ which leaves the tester half of the 10 ns period.
 Lane pins
 ~~~~~~~~~
 
-Every lane pin but ``clk`` is registered inside the lane, and the spine
-registers its side too, so a path across the boundary is a flop, some wire
-and a flop. We split the cycle evenly. The lane is timed with 500 ps of input
-and output delay on every functional pin, counted from the mean clock arrival
-at its registers, as at the top ports. Each side then has 470 ps for
-clock-to-output and wire. The spine's registers for a lane sit within about
-50 um of its pins, so neither side comes near its share.
+All lane pins but ``clk`` are registered inside the lane, and the spine
+registers its side too. A path across the boundary is therefore a flop, some
+wire and a flop. We split the cycle evenly. The lane is timed with 500 ps of
+input and output delay on all functional pins, counted from the mean clock
+arrival at its registers, as at the top ports. Each side then has 470 ps for
+clock-to-output and wire. The spine's registers for a lane sit within about 50
+um of its pins. Neither side comes near its share.
 
 In the shift mode the lane's scan pins and ``scan_en`` get 5 ns each.
 ``scan_en`` is held at 0 in the functional mode.
@@ -641,15 +641,15 @@ Verification plan
 
 The reference model is written in Python from this specification and the
 Interface before the RTL. For each page it gives the line modes and sizes, the
-packed image, the slot class and slot taken from its own copy of the free
+packed image, the slot class and slot taken from its copy of the free
 lists, the write addresses, the completion fields, and the line-to-drain and
 allocation latencies. It also decodes every packed image back to the 64 lines
 with a decoder that rebuilds the dictionary word by word, and fails when they
 differ from the page sent.
 
 The top-level testbench is written from the Interface and this specification
-by an engineer other than the RTL's author. It is self-checking: every write
-(address, data and order within its lane), every completion (fields, and for
+by an engineer other than the RTL's author. It is self-checking. Each write
+(address, data and order within its lane), each completion (fields, and for
 "packed" and "raw" its place after the page's last write), the error bits and
 the counters are compared with the model. The lane is tested where it stands,
 by this bench. Its runs:
@@ -671,12 +671,12 @@ alloc             Empty classes that fall through to larger ones, "no slot",
                   frees meeting allocations, a free into a full list and a
                   free to a disabled lane.
 backpressure      Long stretches of ``wr_ready`` low with ``cpl_ready`` high,
-                  and random ready patterns on every output.
+                  and random ready patterns on all outputs.
 core_reset        A core reset alone in mid-traffic with one lane idle, then an
                   allocation in that lane. It also covers leftover lines of
                   dropped pages (``LINE_DROPPED``), counter reads during the
                   reset and an access in the first cycle after it ends.
-apb_reset         An APB reset alone in mid-traffic, with every write address
+apb_reset         An APB reset alone in mid-traffic, with each write address
                   checked against the captured base, and an access in the first
                   cycle after it ends. It also covers a base write to an
                   enabled lane and an enable write before ``ENABLED`` falls.
@@ -694,7 +694,7 @@ The packer's RTL also asserts that its accumulator never overflows.
 
 The sign-off command runs the bench on the RTL and on the netlists, and checks
 coverage, mutants, equivalence, crossings, timing, the grid, drop, DRC and
-LVS. Our own scripts cover the rest:
+LVS. The project's scripts cover the rest:
 
 * a shift simulation through each of the 33 chains, allowing for inversion
 * a short four-state simulation in which no control output is unknown after
