@@ -246,8 +246,8 @@ long edge. Utilization counts standard cells, taps and macros over the core
 of the routed lane, as the sign-off placement figure does, and we aim for 52%.
 
 Sizing the core from the synthesized area alone would come out too small,
-because routing adds hold buffers in front of the memories and scan, and
-cells grow as timing is repaired. We therefore size it as::
+because routing adds hold buffers in front of the memories and on scan
+paths, and cells grow as timing is repaired. We therefore size it as::
 
     core area = (1.15 * A_syn + A_hold + A_macro) / 0.52
 
