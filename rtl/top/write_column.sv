@@ -1,0 +1,130 @@
+// Write station of one column, with two lines of buffering for each of its two lanes.
+// Each lane's lines wait in a two-entry queue in arrival order. The line to leave next is chosen round-robin between
+// the two queues and held on the outputs by a registered select, so a grant from the centre only has to pop it.
+module write_column (
+    input  logic              clk,
+    input  logic              reset_n,
+
+    input  logic [1:0]        lane_valid,
+    input  logic [1:0]        lane_last,
+    input  logic [1:0][39:0]  lane_addr,
+    input  logic [1:0][511:0] lane_data,
+    output logic [1:0]        lane_credit,
+
+    output logic [1:0]        pushed,
+    input  logic              grant,
+    output logic              out_lane,
+    output logic              out_last,
+    output logic [39:0]       out_addr,
+    output logic [511:0]      out_data
+);
+
+    localparam int LINE_WIDTH = 553;
+
+    logic [1:0]                     nonempty_next;
+    logic [1:0]                     read_pointer_next;
+    logic [1:0][1:0][LINE_WIDTH-1:0] entry;
+    logic                           chosen_q;
+    logic                           last_chosen_q;
+    logic [3:0]                     select_q;
+    logic [1:0]                     pushed_q;
+    logic [1:0]                     credit_q;
+
+    // Two-entry queue of each lane
+    for (genvar position = 0; position < 2; position++) begin : g_lane
+        logic [1:0][LINE_WIDTH-1:0] entry_q;
+        logic                       write_pointer_q;
+        logic                       read_pointer_q;
+        logic [1:0]                 count_q;
+        logic [1:0]                 count_next;
+        logic                       push;
+        logic                       pop;
+
+        assign push = lane_valid[position];
+        assign pop = grant & (chosen_q == 1'(position));
+        assign count_next = count_q + 2'(push) - 2'(pop);
+        assign nonempty_next[position] = count_next != '0;
+        assign read_pointer_next[position] = read_pointer_q ^ pop;
+
+        always_ff @(posedge clk) begin
+            if (push) begin
+                entry_q[write_pointer_q] <= {lane_last[position], lane_addr[position], lane_data[position]};
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                write_pointer_q <= 1'b0;
+                read_pointer_q <= 1'b0;
+                count_q <= '0;
+            end else begin
+                write_pointer_q <= write_pointer_q ^ push;
+                read_pointer_q <= read_pointer_next[position];
+                count_q <= count_next;
+            end
+        end
+
+        // The lane sends only with a write credit, so a full queue never sees a push.
+        always_ff @(posedge clk) begin
+            if (reset_n) begin
+                assert (!(push && count_q == 2'd2));
+            end
+        end
+
+        assign entry[position] = entry_q;
+    end
+
+    // Next line to leave
+    logic last_chosen_next;
+    logic chosen_next;
+
+    assign last_chosen_next = grant ? chosen_q : last_chosen_q;
+    assign chosen_next = (nonempty_next == 2'b11) ? ~last_chosen_next : nonempty_next[1];
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            chosen_q <= 1'b0;
+            last_chosen_q <= 1'b1;
+            select_q <= '0;
+        end else begin
+            chosen_q <= chosen_next;
+            last_chosen_q <= last_chosen_next;
+            select_q <= (nonempty_next == '0) ? 4'd0 : (4'd1 << {chosen_next, read_pointer_next[chosen_next]});
+        end
+    end
+
+    logic [LINE_WIDTH-1:0] out_line;
+
+    always_comb begin
+        out_line = '0;
+        for (int index = 0; index < 4; index++) begin
+            out_line = out_line | ({LINE_WIDTH{select_q[index]}} & entry[index / 2][index % 2]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_n) begin
+            assert (!(grant && select_q == '0));
+        end
+    end
+
+    assign out_lane = chosen_q;
+    assign out_last = out_line[552];
+    assign out_addr = out_line[551:512];
+    assign out_data = out_line[511:0];
+
+    // Reports to the centre and credits to the lanes
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            pushed_q <= '0;
+            credit_q <= '0;
+        end else begin
+            pushed_q <= lane_valid;
+            credit_q <= grant ? (2'd1 << chosen_q) : 2'd0;
+        end
+    end
+
+    assign pushed = pushed_q;
+    assign lane_credit = credit_q;
+
+endmodule

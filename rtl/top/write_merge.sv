@@ -1,0 +1,205 @@
+// Merge of the lanes' writes onto the 512-bit write stream.
+// Each column station buffers the lines of its two lanes and reports every line it takes. The centre keeps a count
+// of each column's lines and grants one column a cycle, round-robin, while its own three places (the port register
+// and a two-entry queue) have room, so a line on its way is always taken. The port stage marks, for each lane, the
+// lines and the last lines of pages that leave on the write-stream handshake.
+module write_merge (
+    input  logic              clk,
+    input  logic              reset_n,
+    input  logic              port_accept,
+
+    input  logic [7:0]        lane_wr_valid,
+    input  logic [7:0]        lane_wr_last,
+    input  logic [7:0][39:0]  lane_wr_addr,
+    input  logic [7:0][511:0] lane_wr_data,
+    output logic [7:0]        lane_wr_credit,
+
+    output logic              wr_valid,
+    input  logic              wr_ready,
+    output logic [511:0]      wr_data,
+    output logic [39:0]       wr_addr,
+
+    output logic [7:0]        line_written,
+    output logic [7:0]        last_written
+);
+
+    localparam int ENTRY_WIDTH = 556;
+
+    logic local_reset_n;
+
+    always_ff @(posedge clk) begin
+        local_reset_n <= reset_n;
+    end
+
+    // Column stations
+    logic [3:0]                   grant_q;
+    logic [3:0][1:0]              column_pushed;
+    logic [3:0][ENTRY_WIDTH-1:0]  column_line;
+
+    for (genvar column = 0; column < 4; column++) begin : g_column
+        logic         out_lane;
+        logic         out_last;
+        logic [39:0]  out_addr;
+        logic [511:0] out_data;
+        logic [1:0]   credit;
+
+        write_column u_station (
+            .clk        (clk),
+            .reset_n    (local_reset_n),
+            .lane_valid ({lane_wr_valid[column+4], lane_wr_valid[column]}),
+            .lane_last  ({lane_wr_last[column+4], lane_wr_last[column]}),
+            .lane_addr  ({lane_wr_addr[column+4], lane_wr_addr[column]}),
+            .lane_data  ({lane_wr_data[column+4], lane_wr_data[column]}),
+            .lane_credit(credit),
+            .pushed     (column_pushed[column]),
+            .grant      (grant_q[column]),
+            .out_lane   (out_lane),
+            .out_last   (out_last),
+            .out_addr   (out_addr),
+            .out_data   (out_data)
+        );
+
+        assign lane_wr_credit[column] = credit[0];
+        assign lane_wr_credit[column+4] = credit[1];
+        assign column_line[column] = {out_lane, 2'(column), out_last, out_addr, out_data};
+    end
+
+    // Centre grant
+    logic [3:0] available;
+    logic [3:0] grant;
+    logic [1:0] occupancy_q;
+    logic       room;
+    logic       port_pop;
+
+    assign room = occupancy_q != 2'd3;
+
+    for (genvar column = 0; column < 4; column++) begin : g_count
+        logic [2:0] count_q;
+
+        assign available[column] = (count_q != '0) | (column_pushed[column] != '0);
+
+        always_ff @(posedge clk) begin
+            if (!local_reset_n) begin
+                count_q <= '0;
+            end else begin
+                count_q <= count_q + 3'(column_pushed[column][0]) + 3'(column_pushed[column][1]) - 3'(grant[column]);
+            end
+        end
+    end
+
+    round_robin #(.WIDTH(4)) u_arbiter (
+        .clk    (clk),
+        .reset_n(local_reset_n),
+        .request(available & {4{room}}),
+        .advance(room & (available != '0)),
+        .grant  (grant)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!local_reset_n) begin
+            grant_q <= '0;
+            occupancy_q <= '0;
+        end else begin
+            grant_q <= grant;
+            occupancy_q <= occupancy_q + 2'(grant != '0) - 2'(port_pop);
+        end
+    end
+
+    // Line arriving from the granted column
+    logic                   arrival_valid;
+    logic [ENTRY_WIDTH-1:0] arrival;
+
+    assign arrival_valid = grant_q != '0;
+
+    always_comb begin
+        arrival = '0;
+        for (int column = 0; column < 4; column++) begin
+            arrival = arrival | ({ENTRY_WIDTH{grant_q[column]}} & column_line[column]);
+        end
+    end
+
+    // Centre queue and port register
+    logic [1:0][ENTRY_WIDTH-1:0] queue_q;
+    logic                        queue_write_q;
+    logic                        queue_read_q;
+    logic [1:0]                  queue_count_q;
+    logic                        port_valid_q;
+    logic                        wr_valid_q;
+    logic [ENTRY_WIDTH-1:0]      port_q;
+    logic                        port_free;
+    logic                        from_queue;
+    logic                        bypass;
+    logic                        queue_push;
+    logic                        port_valid_next;
+
+    assign port_pop = wr_valid_q & wr_ready;
+    assign port_free = ~port_valid_q | port_pop;
+    assign from_queue = port_free & (queue_count_q != '0);
+    assign bypass = port_free & (queue_count_q == '0) & arrival_valid;
+    assign queue_push = arrival_valid & ~bypass;
+    assign port_valid_next = port_free ? (from_queue | bypass) : 1'b1;
+
+    always_ff @(posedge clk) begin
+        if (queue_push) begin
+            queue_q[queue_write_q] <= arrival;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!local_reset_n) begin
+            queue_write_q <= 1'b0;
+            queue_read_q <= 1'b0;
+            queue_count_q <= '0;
+            port_valid_q <= 1'b0;
+        end else begin
+            queue_write_q <= queue_write_q ^ queue_push;
+            queue_read_q <= queue_read_q ^ from_queue;
+            queue_count_q <= queue_count_q + 2'(queue_push) - 2'(from_queue);
+            port_valid_q <= port_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (from_queue) begin
+            port_q <= queue_q[queue_read_q];
+        end else if (bypass) begin
+            port_q <= arrival;
+        end
+    end
+
+    // wr_valid also takes the raw reset, so it falls on the first edge that samples rst_n low.
+    always_ff @(posedge clk) begin
+        wr_valid_q <= port_accept & port_valid_next;
+    end
+
+    always_ff @(posedge clk) begin
+        if (local_reset_n) begin
+            assert (!(queue_push && queue_count_q == 2'd2));
+        end
+    end
+
+    assign wr_valid = wr_valid_q;
+    assign wr_data = port_q[511:0];
+    assign wr_addr = port_q[551:512];
+
+    // Lines and last lines taken by the write stream
+    logic [7:0] line_written_q;
+    logic [7:0] last_written_q;
+    logic [7:0] port_lane;
+
+    assign port_lane = 8'd1 << port_q[555:553];
+
+    always_ff @(posedge clk) begin
+        if (!local_reset_n) begin
+            line_written_q <= '0;
+            last_written_q <= '0;
+        end else begin
+            line_written_q <= port_pop ? port_lane : 8'd0;
+            last_written_q <= (port_pop & port_q[552]) ? port_lane : 8'd0;
+        end
+    end
+
+    assign line_written = line_written_q;
+    assign last_written = last_written_q;
+
+endmodule
