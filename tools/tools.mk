@@ -1,0 +1,28 @@
+# Tool executables and options, included by the top-level Makefile
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_THREADS := 8
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_FILES := $(SYNTH_SCRIPT)
+
+# Place and route. --no-guess stops a stage at a constraint that matches
+# nothing or at any input it would drop or default; --run-record fails it on
+# the checks that the hooks name.
+PNR := laypnr
+PNR_THREADS := 8
+PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS) --no-guess --run-record $(1) $(2)
+PNR_SCRIPT = $(PNR) -exit -no_splash -threads $(PNR_THREADS) $(1)
+FLOW_HOOKS := tools/hooks
+PNR_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# Equivalence
+LEC_RUN := tools/lec.sh
+LEC_THREADS := 8
+LEC_WALL_S := 1800
+LEC_FILES := $(LEC_RUN)
+
+# Simulation
+SIM := poppy
+SIM_RUN = $(SIM) sim
