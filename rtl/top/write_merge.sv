@@ -1,8 +1,8 @@
 // Merge of the lanes' writes onto the 512-bit write stream.
 // Each column station buffers the lines of its two lanes and reports every line it takes. The centre keeps a count
-// of each column's lines and grants one column a cycle, round-robin, while its own three places (the port register
-// and a two-entry queue) have room, so a line on its way is always taken. The port stage marks, for each lane, the
-// lines and the last lines of pages that leave on the write-stream handshake.
+// of each column's lines and grants one column a cycle, round-robin, while the port register and the centre
+// register behind it can take the line, so a line on its way is always taken. The port stage marks, for each
+// lane, the lines and the last lines of pages that leave on the write-stream handshake.
 module write_merge (
     input  logic              clk,
     input  logic              reset_n,
@@ -67,11 +67,15 @@ module write_merge (
     // Centre grant
     logic [3:0] available;
     logic [3:0] grant;
+    logic [3:0] grant_now;
     logic [1:0] occupancy_q;
     logic       room;
     logic       port_pop;
 
-    assign room = occupancy_q != 2'd3;
+    // Granted lines that have not left hold at most two places, the port and the centre register. A grant is
+    // made against this cycle's handshake, so the merge keeps one line a cycle with a single spare place.
+    assign room = (occupancy_q != 2'd2) | port_pop;
+    assign grant_now = grant & {4{room}};
 
     for (genvar column = 0; column < 4; column++) begin : g_count
         logic [2:0] count_q;
@@ -82,7 +86,7 @@ module write_merge (
             if (!local_reset_n) begin
                 count_q <= '0;
             end else begin
-                count_q <= count_q + 3'(column_pushed[column][0]) + 3'(column_pushed[column][1]) - 3'(grant[column]);
+                count_q <= count_q + 3'(column_pushed[column][0]) + 3'(column_pushed[column][1]) - 3'(grant_now[column]);
             end
         end
     end
@@ -90,7 +94,7 @@ module write_merge (
     round_robin #(.WIDTH(4)) u_arbiter (
         .clk    (clk),
         .reset_n(local_reset_n),
-        .request(available & {4{room}}),
+        .request(available),
         .advance(room & (available != '0)),
         .grant  (grant)
     );
@@ -100,8 +104,8 @@ module write_merge (
             grant_q <= '0;
             occupancy_q <= '0;
         end else begin
-            grant_q <= grant;
-            occupancy_q <= occupancy_q + 2'(grant != '0) - 2'(port_pop);
+            grant_q <= grant_now;
+            occupancy_q <= occupancy_q + 2'(grant_now != '0) - 2'(port_pop);
         end
     end
 
@@ -118,50 +122,44 @@ module write_merge (
         end
     end
 
-    // Centre queue and port register
-    logic [1:0][ENTRY_WIDTH-1:0] queue_q;
-    logic                        queue_write_q;
-    logic                        queue_read_q;
-    logic [1:0]                  queue_count_q;
-    logic                        port_valid_q;
-    logic                        wr_valid_q;
-    logic [ENTRY_WIDTH-1:0]      port_q;
-    logic                        port_free;
-    logic                        from_queue;
-    logic                        bypass;
-    logic                        queue_push;
-    logic                        port_valid_next;
+    // Centre register and port register
+    logic                   centre_valid_q;
+    logic [ENTRY_WIDTH-1:0] centre_q;
+    logic                   port_valid_q;
+    logic                   wr_valid_q;
+    logic [ENTRY_WIDTH-1:0] port_q;
+    logic                   port_free;
+    logic                   from_centre;
+    logic                   bypass;
+    logic                   centre_fill;
+    logic                   port_valid_next;
 
     assign port_pop = wr_valid_q & wr_ready;
     assign port_free = ~port_valid_q | port_pop;
-    assign from_queue = port_free & (queue_count_q != '0);
-    assign bypass = port_free & (queue_count_q == '0) & arrival_valid;
-    assign queue_push = arrival_valid & ~bypass;
-    assign port_valid_next = port_free ? (from_queue | bypass) : 1'b1;
+    assign from_centre = port_free & centre_valid_q;
+    assign bypass = port_free & ~centre_valid_q & arrival_valid;
+    assign centre_fill = arrival_valid & ~bypass;
+    assign port_valid_next = port_free ? (from_centre | bypass) : 1'b1;
 
     always_ff @(posedge clk) begin
-        if (queue_push) begin
-            queue_q[queue_write_q] <= arrival;
+        if (centre_fill) begin
+            centre_q <= arrival;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!local_reset_n) begin
-            queue_write_q <= 1'b0;
-            queue_read_q <= 1'b0;
-            queue_count_q <= '0;
+            centre_valid_q <= 1'b0;
             port_valid_q <= 1'b0;
         end else begin
-            queue_write_q <= queue_write_q ^ queue_push;
-            queue_read_q <= queue_read_q ^ from_queue;
-            queue_count_q <= queue_count_q + 2'(queue_push) - 2'(from_queue);
+            centre_valid_q <= centre_fill | (centre_valid_q & ~from_centre);
             port_valid_q <= port_valid_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (from_queue) begin
-            port_q <= queue_q[queue_read_q];
+        if (from_centre) begin
+            port_q <= centre_q;
         end else if (bypass) begin
             port_q <= arrival;
         end
@@ -174,7 +172,7 @@ module write_merge (
 
     always_ff @(posedge clk) begin
         if (local_reset_n) begin
-            assert (!(queue_push && queue_count_q == 2'd2));
+            assert (!(centre_fill && centre_valid_q && !from_centre));
         end
     end
 
