@@ -2,7 +2,8 @@
 // Each lane's completions pass a column and a spine register into a two-entry queue of that lane at the west end.
 // A queue head with outcome "packed" or "raw" may leave only while its lane's count of last lines taken by the
 // write stream is above zero, and takes one from it; "no slot" and "disabled" wait for nothing but the earlier
-// completions of their lane. Eligible heads are taken round-robin into the port register, which adds the lane.
+// completions of their lane. One eligible head is chosen round-robin a cycle ahead and then moved into the port
+// register, which adds the lane.
 module completion_merge (
     input  logic             clk,
     input  logic             reset_n,
@@ -34,10 +35,12 @@ module completion_merge (
     logic             port_pop;
     logic [7:0]       eligible;
     logic [7:0]       grant;
+    logic [7:0]       chosen_q;
+    logic             chosen_valid_q;
     logic [7:0][60:0] head;
 
     assign port_pop = cpl_valid_q & cpl_ready;
-    assign port_load = ~port_valid_q & (eligible != '0);
+    assign port_load = ~port_valid_q & chosen_valid_q;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
         // Column and spine registers
@@ -72,7 +75,7 @@ module completion_merge (
         logic [1:0]       count_q;
         logic             pop;
 
-        assign pop = port_load & grant[lane];
+        assign pop = port_load & chosen_q[lane];
         assign head[lane] = entry_q[read_pointer_q];
 
         always_ff @(posedge clk) begin
@@ -144,15 +147,33 @@ module completion_merge (
         end
     end
 
-    // Port register
+    // Choice of the next completion, held until it moves to the port. A chosen head stays eligible, because only
+    // its own move pops its queue and the count of last lines only grows meanwhile.
+    logic choose;
+
+    assign choose = ~chosen_valid_q & (eligible != '0);
+
     round_robin #(.WIDTH(8)) u_arbiter (
         .clk    (clk),
         .reset_n(local_reset_n),
         .request(eligible),
-        .advance(port_load),
+        .advance(choose),
         .grant  (grant)
     );
 
+    always_ff @(posedge clk) begin
+        if (!local_reset_n) begin
+            chosen_valid_q <= 1'b0;
+            chosen_q <= '0;
+        end else if (choose) begin
+            chosen_valid_q <= 1'b1;
+            chosen_q <= grant;
+        end else if (port_load) begin
+            chosen_valid_q <= 1'b0;
+        end
+    end
+
+    // Port register
     logic [60:0] chosen;
     logic [2:0]  chosen_lane;
 
@@ -160,8 +181,8 @@ module completion_merge (
         chosen = '0;
         chosen_lane = '0;
         for (int lane = 0; lane < 8; lane++) begin
-            chosen = chosen | ({61{grant[lane]}} & head[lane]);
-            chosen_lane = chosen_lane | ({3{grant[lane]}} & 3'(lane));
+            chosen = chosen | ({61{chosen_q[lane]}} & head[lane]);
+            chosen_lane = chosen_lane | ({3{chosen_q[lane]}} & 3'(lane));
         end
     end
 
