@@ -70,10 +70,12 @@ module event_counters (
         answer_q <= request_seen;
     end
 
+    // The answer takes the reset input, a cycle ahead of the local copy, to keep the counters' reset fanout off
+    // this path.
     always_ff @(posedge clk) begin
         if (request_seen ^ answer_q) begin
-            answer_data_q <= local_reset_n ? selected : 32'd0;
-            answer_error_q <= ~local_reset_n;
+            answer_data_q <= reset_n ? selected : 32'd0;
+            answer_error_q <= ~reset_n;
         end
     end
 

@@ -81,13 +81,18 @@ module line_fanout (
         logic                  credit_return_q;
         logic                  sent;
         logic                  commanded;
-        logic [OWED_WIDTH-1:0] owed_next;
-        logic [2:0]            credit_next;
+        logic [OWED_WIDTH-1:0] owed_kept;
+        logic [OWED_WIDTH-1:0] owed_taken;
+        logic [2:0]            credit_kept;
+        logic [2:0]            credit_taken;
 
+        // Both outcomes are summed ahead of the late send decision, which only selects one.
         assign sent = send & (head_lane == 3'(lane));
         assign commanded = command_accepted & (command_lane == 3'(lane));
-        assign owed_next = owed_q + (commanded ? PAGE_LINES : '0) - OWED_WIDTH'(sent);
-        assign credit_next = credit_q + 3'(credit_return_q) - 3'(sent);
+        assign owed_kept = owed_q + (commanded ? PAGE_LINES : '0);
+        assign owed_taken = owed_kept - OWED_WIDTH'(1);
+        assign credit_kept = credit_q + 3'(credit_return_q);
+        assign credit_taken = credit_kept - 3'd1;
 
         always_ff @(posedge clk) begin
             if (!local_reset_n) begin
@@ -104,10 +109,10 @@ module line_fanout (
                 credit_q <= LINE_CREDITS;
                 credit_nonzero_q <= 1'b1;
             end else begin
-                owed_q <= owed_next;
-                owed_nonzero_q <= owed_next != '0;
-                credit_q <= credit_next;
-                credit_nonzero_q <= credit_next != '0;
+                owed_q <= sent ? owed_taken : owed_kept;
+                owed_nonzero_q <= sent ? (owed_taken != '0) : (owed_kept != '0);
+                credit_q <= sent ? credit_taken : credit_kept;
+                credit_nonzero_q <= sent ? (credit_taken != '0) : (credit_kept != '0);
             end
         end
 
