@@ -1,0 +1,193 @@
+# Page compression engine: synthesis, layout and checks, from committed files
+# into build/. Each stage reruns when the content of its inputs changes.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+STAMP := scripts/stamp.sh
+
+.PHONY: FORCE
+FORCE:
+
+# Technology: a run-time copy of the kit without the withdrawn memory shape
+
+PLATFORM_DIR := $(BUILD)/platform/asap7
+PLATFORM := $(PLATFORM_DIR).done
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+
+$(PLATFORM_DIR).inputs: FORCE
+	@$(STAMP) $@ scripts/platform.sh -- "$(FLOW_HOME)"
+
+$(PLATFORM): $(PLATFORM_DIR).inputs
+	scripts/platform.sh $(PLATFORM_DIR)
+	touch $@
+
+.PHONY: platform
+platform: $(PLATFORM)
+
+# Liberty of one corner (SS, TT or FF): LVT first, then RVT and SLVT
+cell_libs = $(foreach flavour,LVT RVT SLVT, \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz)
+
+# Lane
+#
+# DICTIONARY_DEPTH=N on the command line builds a trial at that depth in a
+# folder of its own; without it the RTL's default stands.
+
+LANE := $(BUILD)/lane$(if $(DICTIONARY_DEPTH),_depth$(DICTIONARY_DEPTH))
+LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_PARAMETERS := $(if $(DICTIONARY_DEPTH),DICTIONARY_DEPTH $(DICTIONARY_DEPTH))
+LANE_LIBS := $(call cell_libs,SS) $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram7_256x32.lib
+
+# Flops keep to LVT and have a scan twin; scan flops come from the layout flow
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* \
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+LANE_CLOCK_GATE := ICGx1_ASAP7_75t_L
+
+LANE_SYNTH_ENV := SYNTH_TOP=lane SYNTH_OUT=$(LANE) SYNTH_THREADS=$(SYNTH_THREADS) \
+    SYNTH_LIBS="$(LANE_LIBS)" SYNTH_DONT_USE="$(LANE_DONT_USE)" \
+    SYNTH_RTL="$(LANE_RTL)" SYNTH_PARAMETERS="$(LANE_PARAMETERS)" SYNTH_RESET=rst_n \
+    SYNTH_CLOCK_GATE=$(LANE_CLOCK_GATE) SYNTH_SDC=constraints/lane_func.sdc
+
+LANE_PNR_ENV = BLOCK=lane PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LANE) \
+    NETLIST=$(LANE)/synth.v FLOW_SDC=constraints/lane_func.sdc \
+    FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
+LANE_FLOW := flow/setup.tcl flow/lane/setup.tcl constraints/lane_func.sdc tools/tools.mk $(PNR_FILES)
+
+# Synthesis
+
+$(LANE)/synth.inputs: $(PLATFORM) FORCE
+	@$(STAMP) $@ $(LANE_RTL) constraints/lane_func.sdc $(SYNTH_FILES) tools/tools.mk \
+	    -- "$(LANE_PARAMETERS)" "$(LANE_DONT_USE)" "$(LANE_CLOCK_GATE)" "$(LANE_LIBS)"
+
+$(LANE)/synth.v: $(LANE)/synth.inputs
+	$(if $(LANE_RTL),,$(error no lane RTL under rtl/lane))
+	@echo "synthesis of the lane, log in $(LANE)/synth.log"
+	$(LANE_SYNTH_ENV) $(SYNTH_RUN) > $(LANE)/synth.log 2>&1
+	scripts/check_withdrawn.sh $@
+
+# Floorplan, with the power grid and the scan flops
+
+$(LANE)/floorplan.inputs: $(LANE)/synth.v FORCE
+	@$(STAMP) $@ $(LANE)/synth.v flow/floorplan.tcl flow/lane/floorplan.tcl flow/pdn.tcl \
+	    flow/scan.tcl $(LANE_FLOW)
+
+$(LANE)/1_floorplan.odb: $(LANE)/floorplan.inputs
+	@echo "lane floorplan, log in $(LANE)/floorplan.log"
+	$(LANE_PNR_ENV) FLOW_CORNERS=slow \
+	    $(call PNR_RUN,$(LANE)/floorplan.record.json,flow/floorplan.tcl) > $(LANE)/floorplan.log 2>&1
+
+# Placement, with the scan chains
+
+$(LANE)/place.inputs: $(LANE)/1_floorplan.odb FORCE
+	@$(STAMP) $@ $(LANE)/1_floorplan.odb flow/place.tcl flow/scan.tcl $(LANE_FLOW)
+
+$(LANE)/2_place.odb: $(LANE)/place.inputs
+	@echo "lane placement, log in $(LANE)/place.log"
+	$(LANE_PNR_ENV) FLOW_CORNERS=slow \
+	    $(call PNR_RUN,$(LANE)/place.record.json,flow/place.tcl) > $(LANE)/place.log 2>&1
+	scripts/check_withdrawn.sh $(LANE)/2_place.v
+
+# Clock tree, routing and the finished layout
+
+$(LANE)/cts.inputs: $(LANE)/2_place.odb FORCE
+	@$(STAMP) $@ $(LANE)/2_place.odb flow/cts.tcl flow/lane/clock.tcl $(LANE_FLOW)
+
+$(LANE)/3_cts.odb: $(LANE)/cts.inputs
+	@echo "lane clock tree, log in $(LANE)/cts.log"
+	$(LANE_PNR_ENV) FLOW_CORNERS="slow fast" \
+	    $(call PNR_RUN,$(LANE)/cts.record.json,flow/cts.tcl) > $(LANE)/cts.log 2>&1
+
+$(LANE)/route.inputs: $(LANE)/3_cts.odb FORCE
+	@$(STAMP) $@ $(LANE)/3_cts.odb flow/route.tcl $(LANE_FLOW)
+
+$(LANE)/4_route.odb: $(LANE)/route.inputs
+	@echo "lane routing, log in $(LANE)/route.log"
+	$(LANE_PNR_ENV) FLOW_CORNERS="slow fast" \
+	    $(call PNR_RUN,$(LANE)/route.record.json,flow/route.tcl) > $(LANE)/route.log 2>&1
+
+$(LANE)/finish.inputs: $(LANE)/4_route.odb FORCE
+	@$(STAMP) $@ $(LANE)/4_route.odb flow/finish.tcl scripts/merge_gds.py $(LANE_FLOW)
+
+$(LANE)/final.def: $(LANE)/finish.inputs
+	@echo "lane finish, log in $(LANE)/finish.log"
+	$(LANE_PNR_ENV) FLOW_CORNERS="slow fast" \
+	    $(call PNR_RUN,$(LANE)/finish.record.json,flow/finish.tcl) > $(LANE)/finish.log 2>&1
+	scripts/check_withdrawn.sh $(LANE)/final.v
+
+$(LANE)/final.gds: $(LANE)/final.def
+	python3 scripts/merge_gds.py $(PLATFORM_DIR) $< $@ > $(LANE)/gds.log 2>&1
+
+# Abstract for the top: LEF and one Liberty view a corner, each corner in a
+# session of its own, from constraints without the spine's driving cell
+
+$(LANE)/abstract.inputs: $(LANE)/2_place.odb FORCE
+	@$(STAMP) $@ $(LANE)/2_place.odb flow/abstract.tcl $(LANE_FLOW)
+
+$(LANE)/abstract.sdc: constraints/lane_func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(LANE)/abstract/lane.lef: $(LANE)/abstract.inputs $(LANE)/abstract.sdc
+	@echo "lane abstract, logs in $(LANE)/abstract_*.log"
+	for corner in slow typical fast; do \
+	    $(LANE_PNR_ENV) FLOW_CORNERS=$$corner FLOW_SDC=$(LANE)/abstract.sdc ABSTRACT_FROM=2_place \
+	        $(call PNR_SCRIPT,flow/abstract.tcl) > $(LANE)/abstract_$$corner.log 2>&1; \
+	done
+
+# Checks of the placed lane
+
+LEC_LIBS := $(LANE_LIBS)
+
+$(LANE)/lec.pass: $(LANE)/2_place.odb $(LEC_FILES)
+	@echo "lane equivalence, log in $(LANE)/lec.log"
+	rm -f $@
+	LEC_TOP=lane LEC_RTL="$(LANE_RTL)" LEC_LIBS="$(LEC_LIBS)" LEC_PARAMETERS="$(LANE_PARAMETERS)" \
+	    LEC_CLOCKS=clk LEC_SCAN_ENABLE=scan_en LEC_SCAN_OUT=scan_out \
+	    LEC_WALL_S=$(LEC_WALL_S) LEC_THREADS=$(LEC_THREADS) \
+	    $(LEC_RUN) $(LANE)/lec $(LANE)/2_place.v $(LANE)/synth_hints > $(LANE)/lec.log 2>&1
+	touch $@
+
+$(LANE)/early.pass: $(LANE)/2_place.odb signoff/lane.toml signoff/lane.limits.toml \
+    constraints/lane_func.sdc constraints/lane_shift.sdc
+	@echo "lane early sign-off, log in $(LANE)/early.log"
+	rm -f $@
+	signoff run signoff/lane.toml --early $(LANE)/2_place.def > $(LANE)/early.log 2>&1
+	touch $@
+
+$(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl $(LANE_FLOW)
+	@echo "lane floorplan and scan targets, log in $(LANE)/check_placed.log"
+	rm -f $@
+	$(LANE_PNR_ENV) FLOW_CORNERS=slow PLACED_DEF=$(LANE)/2_place.def \
+	    $(call PNR_SCRIPT,scripts/check_placed.tcl) > $(LANE)/check_placed.log 2>&1
+	touch $@
+
+# Targets
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-gds \
+    lane-abstract lane-lec lane-early lane-check ci-lane
+
+lane-synth: $(LANE)/synth.v
+lane-floorplan: $(LANE)/1_floorplan.odb
+lane-place: $(LANE)/2_place.odb
+lane-cts: $(LANE)/3_cts.odb
+lane-route: $(LANE)/4_route.odb
+lane-finish: $(LANE)/final.def
+lane-gds: $(LANE)/final.gds
+lane-abstract: $(LANE)/abstract/lane.lef
+lane-lec: $(LANE)/lec.pass
+lane-early: $(LANE)/early.pass
+lane-check: $(LANE)/check_placed.pass
+
+ci-lane: lane-place
+	$(MAKE) lane-lec
+	$(MAKE) lane-early
+	$(MAKE) lane-check

@@ -1,0 +1,32 @@
+# Finish: the routed database and netlist, extracted parasitics for each
+# corner and the final timing reports
+
+source flow/setup.tcl
+
+read_db $results/4_route.odb
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Written before extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+    write_spef -corner $corner $results/final_$corner.spef
+}
+run_hook after_finish
+
+report_checks -path_delay max -group_path_count 20 -digits 1 > $results/reports/final_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $results/reports/final_hold_paths.txt
+report_clock_skew -digits 1 > $results/reports/final_skew.txt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area

@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+"""Streams a block's DEF to GDS with the kit's cell layouts merged in."""
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    platform, def_file, gds_file = sys.argv[1:4]
+    technology = db.Technology()
+    technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.abspath(path) for path in
+                        [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+                        + sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+                        + sorted(glob.glob(os.path.join(platform, "lef", "fakeram*.lef")))]
+    config.macro_layout_files = [os.path.abspath(path) for path in
+                                 sorted(glob.glob(os.path.join(platform, "gds", "*.gds")))]
+    # Cells with a GDS take it; the memories, which the kit ships as LEF
+    # alone, keep their abstract
+    config.macro_resolution_mode = 1
+
+    layout = db.Layout()
+    layout.read(def_file, options)
+    top = layout.top_cell()
+    empty = [layout.cell(index).name for index in top.each_child_cell()
+             if layout.cell(index).is_empty()]
+    if empty:
+        sys.exit("merge_gds: cells without a layout: " + ", ".join(sorted(empty)))
+    layout.write(gds_file)
+    print(f"merge_gds: {top.name} written to {gds_file}")
+
+
+if __name__ == "__main__":
+    main()
