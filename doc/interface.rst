@@ -217,8 +217,8 @@ lists.
 
 Counters are 32 bits, held in the core and counting modulo 2\ :sup:`32`. A read
 sends a request to the core, which samples the counter and answers. The
-access ends with ``apb_pready`` when the answer arrives, about six ``pclk``
-cycles later. A counter read while ``CORE_RESET`` reads 1, or while the core
+access ends with ``apb_pready`` when the answer arrives, at most eight
+``pclk`` cycles after its setup cycle. A counter read while ``CORE_RESET`` reads 1, or while the core
 enters reset before it answers, completes with ``apb_pslverr`` and reads 0.
 Counters restart at 0 after a core reset.
 
@@ -246,10 +246,16 @@ Core reset (``rst_n`` low, ``presetn`` high):
 * Every page in flight is dropped, with its command, lines, writes and
   completion. Every queue and free list is emptied, and the line counts owed
   return to 0.
-* ``in_ready``, ``cmd_ready`` and ``free_ready`` are low from the first
-  ``clk`` edge that samples ``rst_n`` low until 3 cycles after the first edge
-  that samples it high. ``wr_valid`` and ``cpl_valid`` are low for the same
-  time.
+* The reset passes through the core's reset synchronizer, so the logic
+  enters reset three ``clk`` cycles after the first edge that samples
+  ``rst_n`` low, and leaves it three cycles after the first edge that samples
+  it high. ``in_ready``, ``cmd_ready`` and ``free_ready`` are low, and
+  ``wr_valid`` and ``cpl_valid`` are low, from at most four cycles after the
+  first edge that samples ``rst_n`` low until at most eight cycles after the
+  first edge that samples it high. A transfer accepted in the cycles before
+  the logic enters reset is dropped with the rest. The first cycle in which
+  ``in_ready``, ``cmd_ready`` or ``free_ready`` is high again accepts a
+  transfer normally.
 * The register bank keeps its contents. ``LANE_STATUS`` shows ``CORE_RESET``,
   and counter reads complete with ``apb_pslverr``.
 * After the reset, each lane whose enable bit is 1 captures its base again on
@@ -259,9 +265,11 @@ Core reset (``rst_n`` low, ``presetn`` high):
 APB reset (``presetn`` low, ``rst_n`` high):
 
 * The bank returns to its reset values: every enable bit and base is 0, and
-  the error bits are cleared. ``apb_pready`` is low from the first ``pclk``
-  edge that samples ``presetn`` low until 3 cycles after the first edge that
-  samples it high.
+  the error bits are cleared. ``apb_pready`` is low from at most four
+  ``pclk`` cycles after the first edge that samples ``presetn`` low until the bank leaves reset, at
+  most eight cycles after the first edge that samples it high. The host must
+  not start an access while ``presetn`` is low. An access that starts in the
+  first cycle after the bank leaves reset completes normally.
 * Each lane sees its enable fall. It finishes the pages that it has started
   with the base that it captured, completes the others as "disabled", empties
   its free lists and drops ``ENABLED``. The intake, write stream and
