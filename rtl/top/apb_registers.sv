@@ -212,7 +212,7 @@ module apb_registers (
         end
     end
 
-    // pready also takes the raw reset, so it falls on the first edge that samples presetn low.
+    // Port valid, cleared by the synchronized reset
     always_ff @(posedge pclk) begin
         pready_q <= port_accept & finish;
     end

@@ -204,7 +204,7 @@ module completion_merge (
         end
     end
 
-    // cpl_valid also takes the raw reset, so it falls on the first edge that samples rst_n low.
+    // Port valid, cleared by the synchronized reset
     always_ff @(posedge clk) begin
         cpl_valid_q <= port_accept & port_valid_next;
     end

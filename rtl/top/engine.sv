@@ -63,10 +63,9 @@ module engine (
         .reset_n    (bank_reset_n)
     );
 
-    // Port readies and valids also see the raw reset, so they fall on the first edge that samples it low, three
-    // cycles before the synchronized reset reaches the logic behind them.
-    assign core_port_accept = rst_n & core_reset_n;
-    assign bank_port_accept = presetn & bank_reset_n;
+    // Port readies and valids
+    assign core_port_accept = core_reset_n;
+    assign bank_port_accept = bank_reset_n;
 
     // Lane pins
     logic [7:0]        lane_rst_n;

@@ -165,7 +165,7 @@ module write_merge (
         end
     end
 
-    // wr_valid also takes the raw reset, so it falls on the first edge that samples rst_n low.
+    // Port valid, cleared by the synchronized reset
     always_ff @(posedge clk) begin
         wr_valid_q <= port_accept & port_valid_next;
     end
