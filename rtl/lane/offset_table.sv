@@ -90,6 +90,8 @@ module offset_table (
         end
     end
 
+    // The write data come straight from the entries. The next page reaches
+    // entry 8 only well after the eight words are out.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
@@ -104,12 +106,15 @@ module offset_table (
         if (writing) begin
             write_buffer <= buffer;
             write_address <= 8'(word);
-            if (word == 3'd0) begin
-                write_data <= first_word;
-            end else begin
-                for (int e = 0; e < 8; e++) begin
-                    write_data[16*e +: 16] <= entry[{word, 3'(e)}];
-                end
+        end
+    end
+
+    always_comb begin
+        if (write_address[2:0] == 3'd0) begin
+            write_data = first_word;
+        end else begin
+            for (int e = 0; e < 8; e++) begin
+                write_data[16*e +: 16] = entry[{write_address[2:0], 3'(e)}];
             end
         end
     end

@@ -74,8 +74,8 @@ module word_coder #(
     logic             b_last_line;
     logic             b_parity;
     logic [3:0]       b_nonzero;
-    logic             b_delta_ok;
     logic [DEPTH-1:0] b_dict_full [4];
+    logic [7:0]       b_hit_full [4];
     logic [DEPTH-1:0] b_dict_upper24 [4];
     logic [DEPTH-1:0] b_dict_upper16 [4];
     logic [3:0]       b_ahead_full [4];
@@ -102,31 +102,25 @@ module word_coder #(
     logic [3:0]       c_own_upper24 [4];
     logic [3:0]       c_own_upper16 [4];
 
-    // Shift selects from the pushes of the beat in stage C
-    logic [1:0] pushes_after [4];
-    logic [2:0] push_total;
+    // Shift selects, decoded from the pushes of the beat in stage C and
+    // registered with them to keep the decode out of the dictionary loop
+    logic [4:0] c_shift_by;
+    logic [3:0] c_word_to_entry [4];
     logic [4:0] shift_by;
     logic [3:0] word_to_entry [DEPTH];
 
-    always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            pushes_after[i] = '0;
-            for (int k = i + 1; k < 4; k++) begin
-                pushes_after[i] = pushes_after[i] + 2'(c_push[k]);
-            end
-        end
-        push_total = 3'(c_push[0]) + 3'(c_push[1]) + 3'(c_push[2]) + 3'(c_push[3]);
-        for (int k = 0; k < 5; k++) begin
-            shift_by[k] = (push_total == 3'(k));
-        end
-        for (int m = 0; m < DEPTH; m++) begin
-            for (int i = 0; i < 4; i++) begin
-                word_to_entry[m][i] = m < 4 && c_push[i] && (pushes_after[i] == 2'(m));
-            end
+    assign shift_by = c_shift_by;
+
+    for (genvar m = 0; m < DEPTH; m++) begin : g_word_to_entry
+        if (m < 4) begin : g_head
+            assign word_to_entry[m] = c_word_to_entry[m];
+        end else begin : g_rest
+            assign word_to_entry[m] = 4'b0000;
         end
     end
 
     // Dictionary seen by the beat in stage B
+    logic             b_page_start;
     logic [31:0]      shifted_word [DEPTH];
     logic [DEPTH-1:0] shifted_valid;
     logic [DEPTH-1:0] seen_valid;
@@ -149,7 +143,8 @@ module word_coder #(
     end
 
     // The first beat of a page sees an empty dictionary
-    assign seen_valid = (b_valid && b_first_line && b_beat == 2'd0) ? '0 : shifted_valid;
+    assign b_page_start = b_valid && b_first_line && b_beat == 2'd0;
+    assign seen_valid = b_page_start ? '0 : shifted_valid;
 
     always_ff @(posedge clk) begin
         if (c_push != 4'b0000) begin
@@ -190,6 +185,7 @@ module word_coder #(
     logic [3:0]       a_own_upper24 [4];
     logic [3:0]       a_own_upper16 [4];
     logic [3:0]       a_nonzero;
+    logic [7:0]       a_hit_full [4];
 
     always_comb begin
         logic [2:0] result;
@@ -218,27 +214,13 @@ module word_coder #(
         end
     end
 
-    // Base-plus-delta test: every difference to word 0 of the line fits in 8 signed bits
-    logic [31:0] line_base;
-    logic [31:0] a_base;
-    logic        a_delta_ok;
-
-    assign a_base = (beat_index == 2'd0) ? a_word[0] : line_base;
-
+    // Full matches with the entries that survive q later pushes, for every q
+    // that the beat ahead and the earlier words of this beat can add up to
     always_comb begin
-        logic [31:0] difference;
-        a_delta_ok = 1'b1;
         for (int j = 0; j < 4; j++) begin
-            difference = a_word[j] - a_base;
-            if (!((&difference[31:7]) || !(|difference[31:7]))) begin
-                a_delta_ok = 1'b0;
+            for (int q = 0; q < 8; q++) begin
+                a_hit_full[j][q] = |(a_dict_full[j] & seen_valid & (DEPTH'({DEPTH{1'b1}}) >> q));
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (beat_valid && beat_index == 2'd0) begin
-            line_base <= a_word[0];
         end
     end
 
@@ -259,8 +241,8 @@ module word_coder #(
             b_last_line <= beat_last_line;
             b_parity <= beat_parity;
             b_nonzero <= a_nonzero;
-            b_delta_ok <= a_delta_ok;
             b_dict_full <= a_dict_full;
+            b_hit_full <= a_hit_full;
             b_dict_upper24 <= a_dict_upper24;
             b_dict_upper16 <= a_dict_upper16;
             b_ahead_full <= a_ahead_full;
@@ -269,6 +251,30 @@ module word_coder #(
             b_own_full <= a_own_full;
             b_own_upper24 <= a_own_upper24;
             b_own_upper16 <= a_own_upper16;
+        end
+    end
+
+    // Base-plus-delta test: every difference to word 0 of the line fits in 8 signed bits
+    logic [31:0] line_base;
+    logic [31:0] b_base;
+    logic        b_delta_ok;
+
+    assign b_base = (b_beat == 2'd0) ? b_word[0] : line_base;
+
+    always_comb begin
+        logic [31:0] difference;
+        b_delta_ok = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+            difference = b_word[j] - b_base;
+            if (!((&difference[31:7]) || !(|difference[31:7]))) begin
+                b_delta_ok = 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (b_valid && b_beat == 2'd0) begin
+            line_base <= b_word[0];
         end
     end
 
@@ -302,13 +308,19 @@ module word_coder #(
         end
     end
 
-    // Full-match hits that survive p earlier pushes of the same beat
+    // Full-match hits that survive p earlier pushes of the same beat: entries
+    // from the dictionary that the beat ahead saw, moved by its pushes, and
+    // the words that the beat ahead pushed
     logic [3:0] hit [4];
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
             for (int p = 0; p < 4; p++) begin
-                hit[j][p] = |(seen_full[j] & (DEPTH'({DEPTH{1'b1}}) >> p));
+                hit[j][p] = 1'b0;
+                for (int k = 0; k < 5; k++) begin
+                    hit[j][p] = hit[j][p] | (shift_by[k] & b_hit_full[j][k+p]);
+                end
+                hit[j][p] = !b_page_start && (hit[j][p] || |(c_push & b_ahead_full[j]));
             end
         end
     end
@@ -346,13 +358,33 @@ module word_coder #(
     end
 
     // Stage C registers
+    function automatic logic [2:0] count_pushes(input logic [3:0] pushes);
+        return 3'(pushes[0]) + 3'(pushes[1]) + 3'(pushes[2]) + 3'(pushes[3]);
+    endfunction
+
+    logic [3:0] b_push_valid;
+
+    assign b_push_valid = b_valid ? b_push : 4'b0000;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             c_valid <= 1'b0;
             c_push <= 4'b0000;
+            c_shift_by <= 5'b00001;
+            for (int m = 0; m < 4; m++) begin
+                c_word_to_entry[m] <= 4'b0000;
+            end
         end else begin
             c_valid <= b_valid;
-            c_push <= b_valid ? b_push : 4'b0000;
+            c_push <= b_push_valid;
+            for (int k = 0; k < 5; k++) begin
+                c_shift_by[k] <= (count_pushes(b_push_valid) == 3'(k));
+            end
+            for (int m = 0; m < 4; m++) begin
+                for (int i = 0; i < 4; i++) begin
+                    c_word_to_entry[m][i] <= b_push_valid[i] && (count_pushes(b_push_valid >> (i + 1)) == 3'(m));
+                end
+            end
         end
     end
 
