@@ -22,8 +22,6 @@ module buffer_pool (
     input  logic         release_packed,
     output logic [1:0]   ending_raw,
     output logic [1:0]   ending_packed,
-    input  logic         table_done,
-    output logic [3:0]   image_ready,
 
     input  logic         drain_release,
     input  logic [1:0]   drain_release_buffer,
@@ -110,7 +108,6 @@ module buffer_pool (
             reserved <= 1'b0;
             coding_packed_valid <= 1'b0;
             ending_pending <= 1'b0;
-            image_ready <= 4'b0000;
         end else begin
             held <= (held | take_mask) & ~release_mask;
             if (start_take) begin
@@ -125,7 +122,6 @@ module buffer_pool (
             end else if (size_known) begin
                 ending_pending <= 1'b0;
             end
-            image_ready <= (image_ready & ~take_mask) | ({3'b000, table_done} << ending_packed);
         end
     end
 

@@ -18,7 +18,6 @@ module drain_sequencer (
     input  logic [1:0]   push_buffer,
     input  logic [8:0]   push_words,
 
-    input  logic [3:0]   image_ready,
     output logic         read_valid,
     output logic [1:0]   read_buffer,
     output logic [7:0]   read_address,
@@ -101,8 +100,7 @@ module drain_sequencer (
     logic        next_drains;
 
     assign next_drains = queue_outcome[queue_next] == OUTCOME_PACKED || queue_outcome[queue_next] == OUTCOME_RAW;
-    assign start = !reading && queue_unread != 3'd0 && next_drains
-                   && (queue_outcome[queue_next] == OUTCOME_RAW || image_ready[queue_buffer[queue_next]]);
+    assign start = !reading && queue_unread != 3'd0 && next_drains;
     assign issue_word = reading ? word : 8'd0;
     assign credit_ready = credits != 2'd0 || wr_credit_q;
     assign issue = (reading || start) && (issue_word[1:0] != 2'd3 || credit_ready);

@@ -163,7 +163,6 @@ module lane #(
     logic [1:0]   table_write_buffer;
     logic [7:0]   table_write_address;
     logic [127:0] table_write_data;
-    logic         table_done;
     logic [1:0]   ending_raw;
     logic [1:0]   ending_packed;
 
@@ -182,8 +181,7 @@ module lane #(
         .write_valid  (table_write_valid),
         .write_buffer (table_write_buffer),
         .write_address(table_write_address),
-        .write_data   (table_write_data),
-        .table_done   (table_done)
+        .write_data   (table_write_data)
     );
 
     // Bit packer
@@ -344,7 +342,6 @@ module lane #(
     );
 
     // Drain sequencer
-    logic [3:0]   image_ready;
     logic         read_valid;
     logic [1:0]   read_buffer;
     logic [7:0]   read_address;
@@ -364,7 +361,6 @@ module lane #(
         .push_lines       (push_lines),
         .push_buffer      (push_buffer),
         .push_words       (push_words),
-        .image_ready      (image_ready),
         .read_valid       (read_valid),
         .read_buffer      (read_buffer),
         .read_address     (read_address),
@@ -402,8 +398,6 @@ module lane #(
         .release_packed      (release_packed),
         .ending_raw          (ending_raw),
         .ending_packed       (ending_packed),
-        .table_done          (table_done),
-        .image_ready         (image_ready),
         .drain_release       (drain_release),
         .drain_release_buffer(drain_release_buffer),
         .raw_write_valid     (beat_normal),

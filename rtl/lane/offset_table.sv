@@ -21,8 +21,7 @@ module offset_table (
     output logic         write_valid,
     output logic [1:0]   write_buffer,
     output logic [7:0]   write_address,
-    output logic [127:0] write_data,
-    output logic         table_done
+    output logic [127:0] write_data
 );
 
     logic [15:0]  entry [64];
@@ -95,10 +94,8 @@ module offset_table (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
-            table_done <= 1'b0;
         end else begin
             write_valid <= writing;
-            table_done <= writing && word == 3'd7;
         end
     end
 

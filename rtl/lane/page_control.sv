@@ -230,10 +230,30 @@ module page_control (
     assign suppress_valid = release_packed;
     assign suppress_parity = ending_parity;
 
-    // Offset table write, once the page is known to be stored packed and the
-    // packer has written its last word
-    logic table_wanted;
-    logic table_packer_done;
+    // Page end schedule. The table is written and the page handed to the
+    // drain at fixed times after its last beat, which the packer's tail and
+    // the allocation always meet, so the lane's latency does not depend on
+    // the data.
+    localparam logic [4:0] TABLE_TIME = 5'd14;
+    localparam logic [4:0] DRAIN_TIME = 5'd23;
+
+    logic [4:0] end_time;
+    logic       end_running;
+    logic       table_wanted;
+    logic       table_packer_done;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            end_running <= 1'b0;
+            end_time <= 5'd0;
+        end else if (coding_end) begin
+            end_running <= 1'b1;
+            end_time <= 5'd1;
+        end else if (end_running) begin
+            end_running <= end_time != DRAIN_TIME;
+            end_time <= end_time + 5'd1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -244,8 +264,6 @@ module page_control (
                 table_wanted <= 1'b0;
             end else if (result_valid && result_found && !ending_raw_page) begin
                 table_wanted <= 1'b1;
-            end else if (table_start) begin
-                table_wanted <= 1'b0;
             end
             if (coding_end) begin
                 table_packer_done <= 1'b0;
@@ -255,7 +273,14 @@ module page_control (
         end
     end
 
-    assign table_start = table_wanted && table_packer_done;
+    assign table_start = end_running && end_time == TABLE_TIME && table_wanted;
+
+    always_ff @(posedge clk) begin
+        if (rst_n && end_running && end_time == TABLE_TIME) begin
+            assert (table_packer_done || ending_raw_page);
+            assert (!request_valid && !result_valid);
+        end
+    end
 
     // Descriptor to the drain queue
     logic disabled_end;
@@ -266,7 +291,7 @@ module page_control (
         if (!rst_n) begin
             push_valid <= 1'b0;
         end else begin
-            push_valid <= result_valid || disabled_end;
+            push_valid <= (end_running && end_time == DRAIN_TIME) || disabled_end;
         end
     end
 
@@ -297,7 +322,7 @@ module page_control (
 
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!(result_valid && disabled_end));
+            assert (!(end_running && end_time == DRAIN_TIME && disabled_end));
         end
     end
 
