@@ -187,7 +187,5 @@ lane-lec: $(LANE)/lec.pass
 lane-early: $(LANE)/early.pass
 lane-check: $(LANE)/check_placed.pass
 
-ci-lane: lane-place
-	$(MAKE) lane-lec
-	$(MAKE) lane-early
-	$(MAKE) lane-check
+# One make run, so that every check reads the same placement
+ci-lane: lane-place lane-lec lane-early lane-check

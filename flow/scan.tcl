@@ -186,8 +186,10 @@ proc scan_stitch {} {
         set members [lsort -integer -index 0 [dict get $flops $clock]]
         set total [llength $members]
         set length [expr {($total + $count - 1) / $count}]
+        # Over-long chains are still stitched, so that the layout goes on;
+        # the placement check fails them.
         if {$length > $::scan_chain_limit} {
-            error "scan: $total flops on $clock need chains of $length, over $::scan_chain_limit"
+            puts "scan: $total flops on $clock need chains of $length, over the limit of $::scan_chain_limit"
         }
 
         for {set chain 0} {$chain < $count} {incr chain} {
