@@ -83,7 +83,8 @@
   "model": "model/engine_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "lane"
   ],
   "platform": "asap7",
   "flow": null,
