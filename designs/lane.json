@@ -55,7 +55,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_lane0",
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=raw4",

@@ -719,10 +719,12 @@ module engine_tb;
     errors += scoreboard_errors;
     if (resolved != page_count && errors == 0)
       fail($sformatf("%0d of %0d pages resolved", resolved, page_count));
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors in run %s", errors, test);
+      $error("run %s failed", test);
+    end
     $finish;
   endtask
 

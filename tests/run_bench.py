@@ -30,6 +30,7 @@ def main():
     # The bench's files come first only when it tests a block in place
     files = list(design["files"]) + list(bench["files"])
     models = [os.path.join(arguments.models, name + ".v") for name in design.get("macros", [])]
+    models = [model for model in models if os.path.exists(os.path.join(ROOT, model))]
     models += arguments.extra
     period = design["clocks"][0]["period_ns"]
 
