@@ -55,12 +55,18 @@ proc clock_leaves {driver} {
     return $leaves
 }
 
+# Each memory takes the nearest leaf that no other memory has taken, so that
+# no leaf buffer drives more than one memory clock pin
+set taken {}
 dict for {name driver} $memory_clocks {
     set inst [$block findInst $name]
     lassign [[$inst findITerm clk] getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach net [clock_leaves $driver] {
+        if {[dict exists $taken [$net getName]]} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [$iterm getAvgXY] found leaf_x leaf_y
@@ -73,7 +79,8 @@ dict for {name driver} $memory_clocks {
         }
     }
     if {$best eq ""} {
-        error "clock: no register leaf under the clock of $name"
+        error "clock: no free register leaf under the clock of $name"
     }
+    dict set taken [$best getName] 1
     [$inst findITerm clk] connect $best
 }
