@@ -65,6 +65,13 @@ if {[info exists ::flow_scan_free]} {
     # tree to the eight lanes and the spine flops ten core cycles
     set_multicycle_path 10 -setup -from [get_ports scan_en]
     set_multicycle_path 9 -hold -from [get_ports scan_en]
+} else {
+    # With scan_en low the chains carry nothing: every flop ignores SI, and the
+    # lanes' chain ends reach only SI pins, or the scan ports before stitching.
+    # The shift mode times these paths.
+    set_false_path -to [get_pins */SI]
+    set_false_path -through [get_pins u_lane*/scan_out*]
+    set_false_path -to [get_pins u_lane*/scan_in*]
 }
 
 # pclk: APB (west edge)
@@ -85,7 +92,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[32]}]
 #
 # rst_n and presetn are asynchronous, and each enters a two-flop synchronizer
 # in its own domain. Only the wire to the first stage is bounded, to one
-# functional period of that domain, and hold is not checked.
+# functional period of that domain, and hold is not checked. Each pin takes
+# an arrival at its clock's edge, which gives the bound a start.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

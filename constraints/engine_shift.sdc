@@ -74,7 +74,10 @@ set_output_delay {*}$apb -min 0 $apb_out
 #
 # rst_n and presetn are asynchronous, and each enters a two-flop synchronizer
 # in its own domain. Only the wire to the first stage is bounded, to one
-# functional period of that domain, and hold is not checked.
+# functional period of that domain, and hold is not checked. Each pin takes
+# an arrival at its clock's edge, which gives the bound a start.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

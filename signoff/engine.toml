@@ -3,9 +3,9 @@ include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
 [files]
-synth = "build/engine/synth/synth.v"
-def = "build/engine/results/6_final.def"
-gds = "build/engine/results/6_final.gds"
+synth = "build/engine/synth.v"
+def = "build/engine/final.def"
+gds = "build/engine/final.gds"
 
 # Modes
 [[mode]]
@@ -44,9 +44,9 @@ load_ff = 5
 # Macros: the hardened lane, and the memories inside it
 [[macro]]
 name = "lane"
-lef = "build/lane/results/lane.lef"
-gds = "build/lane/results/lane.gds"
-lib = { slow = "build/lane/results/lane_slow.lib", typical = "build/lane/results/lane_typical.lib", fast = "build/lane/results/lane_fast.lib" }
+lef = "build/lane/abstract/lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstract/lane_typical.lib", fast = "build/lane/abstract/lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
