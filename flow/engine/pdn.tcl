@@ -1,0 +1,40 @@
+# Engine top power grid: M8 and M9 mesh under the bumps, M7 down to the lanes and the spine
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+#
+# The spine's own grid is built as in a lane: M1 and M2 rails, M5 and M6
+# straps. M7 straps every 5.4 um run over the whole die, down to the spine's
+# M6 and to the lanes' M6 pins. The bumps sit at 50 um for each rail with
+# 16 um pads, so the M8 and M9 straps are 4 um apart (VDD and VSS
+# alternating) and every pad lands on two of its own.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+
+# The default via arrays break the cut spacing rules above M5, so the arrays
+# from M6 upwards get wider cut pitches.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Lanes: their M6 pins to the M7 straps
+define_pdn_grid -name lanes -macro -cells lane -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
