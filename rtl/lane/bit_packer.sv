@@ -65,15 +65,15 @@ module bit_packer #(
     // Lines whose earlier lines already exceed 3,456 bytes of stream make the page raw
     localparam logic [15:0] RAW_THRESHOLD = 16'd27648;
 
-    // Holding stage, one line deep
-    logic [3:0]           hold_valid;
-    logic [HOLD_BITS-1:0] hold [4];
+    // Holding stage: with the coder's output register, one line deep
+    logic [2:0]           hold_valid;
+    logic [HOLD_BITS-1:0] hold [3];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            hold_valid <= 4'b0000;
+            hold_valid <= 3'b000;
         end else begin
-            hold_valid <= {hold_valid[2:0], coded_valid};
+            hold_valid <= {hold_valid[1:0], coded_valid};
         end
     end
 
@@ -82,7 +82,7 @@ module bit_packer #(
             hold[0] <= {coded_parity, coded_last_line, coded_first_line, coded_beat, coded_bits,
                         coded_entries, coded_types, coded_words};
         end
-        for (int s = 1; s < 4; s++) begin
+        for (int s = 1; s < 3; s++) begin
             if (hold_valid[s-1]) begin
                 hold[s] <= hold[s-1];
             end
@@ -99,13 +99,13 @@ module bit_packer #(
     logic                    last_line;
     logic                    parity;
 
-    assign beat_valid = hold_valid[3];
-    assign {parity, last_line, first_line, beat, dictionary_bits} = hold[3][HOLD_BITS-1 -: 13];
+    assign beat_valid = hold_valid[2];
+    assign {parity, last_line, first_line, beat, dictionary_bits} = hold[2][HOLD_BITS-1 -: 13];
 
     for (genvar j = 0; j < 4; j++) begin : g_fields
-        assign word[j] = hold[3][32*j +: 32];
-        assign code_type[j] = hold[3][128 + 3*j +: 3];
-        assign code_entry[j] = hold[3][140 + INDEX_BITS*j +: INDEX_BITS];
+        assign word[j] = hold[2][32*j +: 32];
+        assign code_type[j] = hold[2][128 + 3*j +: 3];
+        assign code_entry[j] = hold[2][140 + INDEX_BITS*j +: INDEX_BITS];
     end
 
     logic beat_first;

@@ -181,17 +181,12 @@ module drain_sequencer (
     assign release_valid = read_valid && read_last;
     assign release_buffer = read_buffer;
 
-    // Line assembly
+    // Line assembly in the output register itself. The spine samples
+    // wr_data only with wr_valid, and the next line's first word lands a
+    // cycle after that.
     logic [127:0] data_word;
-    logic [383:0] assembly;
 
     assign data_word = data_zero ? 128'd0 : read_data;
-
-    always_ff @(posedge clk) begin
-        if (data_valid && data_beat != 2'd3) begin
-            assembly[128*data_beat +: 128] <= data_word;
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -204,8 +199,10 @@ module drain_sequencer (
     end
 
     always_ff @(posedge clk) begin
+        if (data_valid) begin
+            wr_data[128*data_beat +: 128] <= data_word;
+        end
         if (data_valid && data_beat == 2'd3) begin
-            wr_data <= {data_word, assembly};
             wr_addr <= {data_line_unit, 6'd0};
         end
     end

@@ -234,8 +234,8 @@ module page_control (
     // drain at fixed times after its last beat, which the packer's tail and
     // the allocation always meet, so the lane's latency does not depend on
     // the data.
-    localparam logic [4:0] TABLE_TIME = 5'd14;
-    localparam logic [4:0] DRAIN_TIME = 5'd23;
+    localparam logic [4:0] TABLE_TIME = 5'd12;
+    localparam logic [4:0] DRAIN_TIME = 5'd19;
 
     logic [4:0] end_time;
     logic       end_running;

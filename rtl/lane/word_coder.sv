@@ -6,7 +6,7 @@
 // then only picks registered match bits by the pushes of the beat ahead,
 // resolves the four push decisions in order and shifts the dictionary, so the
 // dictionary loop closes in one cycle. Entry numbers, code types and the
-// line's mode and size follow in two stages behind it.
+// line's mode and size follow in the stage behind it.
 module word_coder #(
     parameter int DICTIONARY_DEPTH = 16,
     localparam int INDEX_BITS = $clog2(DICTIONARY_DEPTH)
@@ -491,9 +491,51 @@ module word_coder #(
         beat_bits = 8'(code_length[0]) + 8'(code_length[1]) + 8'(code_length[2]) + 8'(code_length[3]);
     end
 
-    // Stage D registers, the coded beat handed to the packer
-    logic       d_delta_ok;
+    // Stage C: line size in each mode and the choice, made with the last beat
+    logic [9:0] partial_bits;
+    logic       partial_delta_ok;
+    logic [9:0] dictionary_bits;
+    logic       delta_ok;
 
+    assign dictionary_bits = ((c_beat == 2'd0) ? 10'd2 : partial_bits) + 10'(beat_bits);
+    assign delta_ok = ((c_beat == 2'd0) ? 1'b1 : partial_delta_ok) && c_delta_ok;
+
+    always_ff @(posedge clk) begin
+        if (c_valid) begin
+            partial_bits <= dictionary_bits;
+            partial_delta_ok <= delta_ok;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            line_valid <= 1'b0;
+        end else begin
+            line_valid <= c_valid && c_beat == 2'd3;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (c_valid && c_beat == 2'd3) begin
+            line_first <= c_first_line;
+            line_last <= c_last_line;
+            if (dictionary_bits <= 10'd162) begin
+                line_mode <= MODE_DICTIONARY;
+                line_size <= dictionary_bits;
+            end else if (delta_ok) begin
+                line_mode <= MODE_DELTA;
+                line_size <= 10'd162;
+            end else if (dictionary_bits <= 10'd514) begin
+                line_mode <= MODE_DICTIONARY;
+                line_size <= dictionary_bits;
+            end else begin
+                line_mode <= MODE_RAW;
+                line_size <= 10'd514;
+            end
+        end
+    end
+
+    // Stage D registers, the coded beat handed to the packer
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             coded_valid <= 1'b0;
@@ -509,56 +551,11 @@ module word_coder #(
                 coded_types[3*j +: 3] <= code_type[j];
                 coded_entries[INDEX_BITS*j +: INDEX_BITS] <= code_entry[j];
             end
+            coded_bits <= beat_bits;
             coded_beat <= c_beat;
             coded_first_line <= c_first_line;
             coded_last_line <= c_last_line;
             coded_parity <= c_parity;
-            coded_bits <= beat_bits;
-            d_delta_ok <= c_delta_ok;
-        end
-    end
-
-    // Stage D: line size in each mode and the choice
-    logic [9:0] partial_bits;
-    logic       partial_delta_ok;
-    logic [9:0] dictionary_bits;
-    logic       delta_ok;
-
-    assign dictionary_bits = ((coded_beat == 2'd0) ? 10'd2 : partial_bits) + 10'(coded_bits);
-    assign delta_ok = ((coded_beat == 2'd0) ? 1'b1 : partial_delta_ok) && d_delta_ok;
-
-    always_ff @(posedge clk) begin
-        if (coded_valid) begin
-            partial_bits <= dictionary_bits;
-            partial_delta_ok <= delta_ok;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            line_valid <= 1'b0;
-        end else begin
-            line_valid <= coded_valid && coded_beat == 2'd3;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (coded_valid && coded_beat == 2'd3) begin
-            line_first <= coded_first_line;
-            line_last <= coded_last_line;
-            if (dictionary_bits <= 10'd162) begin
-                line_mode <= MODE_DICTIONARY;
-                line_size <= dictionary_bits;
-            end else if (delta_ok) begin
-                line_mode <= MODE_DELTA;
-                line_size <= 10'd162;
-            end else if (dictionary_bits <= 10'd514) begin
-                line_mode <= MODE_DICTIONARY;
-                line_size <= dictionary_bits;
-            end else begin
-                line_mode <= MODE_RAW;
-                line_size <= 10'd514;
-            end
         end
     end
 
