@@ -1,0 +1,69 @@
+Lane: clock tree trial
+======================
+
+The plan asks for a clock tree trial on the placed lane before the top's tree
+is built, to confirm the 290 ps that the lane holds of the 595 ps insertion
+budget. We built the tree on run b of the first placement (9,001 flops) with
+``flow/cts.tcl`` at the slow and fast corners.
+
+Tree
+----
+
+::
+
+    [INFO CTS-0010]  Clock net "clk" has 9001 sinks.
+    [INFO CTS-0018]     Created 1333 clock buffers.
+    [INFO CTS-0901]  Latency 261.3 - 282.2 ps, skew 20.9 ps, largest slew at a register 45.9 ps, wire 19724 um
+
+The latency from the lane's clock pin to its flops is 261 to 282 ps at the
+slow corner, inside the 290 ps budget, and the skew of 21 ps is half of the
+40 ps allowed. The top can take 282 ps as the lane's latency for now. The
+routed lane sets the final figure.
+
+Memories on the register tree
+-----------------------------
+
+The memories' clock pins are taken off before the tree and joined to a leaf
+of the register tree after it, so that they are clocked with their input and
+output registers. The first version joined each memory to the leaf nearest
+its clock pin. The pins sit at the top of the macros, so six memories picked
+the same BUFx4 leaf, with 150 fF of clock pins on it::
+
+    network latency u_buffer_pool.g_buffer[0].u_high.u_macro/clk   824.4 (slow)
+    u_buffer_pool.g_buffer[0].u_high.u_macro   hold   -412.4 ps (fast)
+
+Each memory now takes the nearest leaf that no other memory has taken.
+
+=========================  ===========  ===========
+figure                     shared leaf  one a leaf
+=========================  ===========  ===========
+setup WNS (slow)           -107.2 ps    -10.4 ps
+setup TNS (slow)           -15,379 ps   -18.9 ps
+worst hold (fast)          -412.4 ps    -42.4 ps
+hold buffers               7,311        7,252
+area                       12,895 um2   12,802 um2
+=========================  ===========  ===========
+
+What is left
+------------
+
+The remaining setup and hold misses are all on the memories' write data and
+address. The memories need 50 ps of hold at every corner, and the write data
+reaches them through three gates after its register::
+
+    u_bit_packer.lower_write_valid/QN  OR3x1  (buffers)  AO332x1  AO21x1  (6 hold buffers)  wd_in[24]   -10.4 ps setup
+
+The plan places the address and write-data registers of each buffer under its
+pin channel, with nothing between them and the macro. With the RTL written so,
+the hold buffers have room and setup keeps its margin, so this goes back to
+the RTL.
+
+About 7,200 hold buffers went in, most of them on the scan paths from QN to
+SI, against the plan's 3,200 on the memory inputs (2,925 ends missed hold
+before repair). Hold repair stopped at its buffer limit with ends on the
+memory inputs still missing. The lane grew to 56% utilization.
+Ordering the chains by clock leaf, or keeping the 6 ps margin off the scan
+paths, would cut that number; neither is tried yet.
+
+The stage itself ended as a failure under the router's end-of-run checks,
+because hold was not met. Routing was not run.
