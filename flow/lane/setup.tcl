@@ -7,8 +7,13 @@ set buffer_macro fakeram_256x64
 set free_list_macro fakeram7_256x32
 
 # Cells that no step may add: the tiny drives of the kit, flops without a
-# scan twin, and scan flops and clock gates, which only the scan step places
+# scan twin, scan flops, which only the scan step places, and clock gates,
+# which only synthesis places
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG*}
+
+# Layers: signals on M1 to M6, M1 for the cells' own pins only
+set signal_layers M2-M6
+set clock_layers M4-M6
 
 # Floorplan
 set aspect_ratio 1.6
@@ -18,6 +23,7 @@ set area_allowance 190.0
 set core_margin 1.08
 set pin_channel 6.0
 set macro_halo 2.0
+
 # Pins at least 0.192 um apart: every sixth M3 track and every fourth M5 track
 set pin_layers {M3 M5}
 set pin_spacing 0.192
@@ -41,10 +47,6 @@ set supply_pin_layers {M6}
 set macro_supply_layers {M4 M5}
 set macro_grid_halo {2.0 2.0 2.0 2.0}
 
-# Routing
-set signal_layers M2-M6
-set clock_layers M4-M6
-
 # Scan: chains for each clock, at most this many flops each
 set scan_chains {clk 4}
 set scan_chain_limit 2000
@@ -52,7 +54,7 @@ set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_buffer BUFx2_ASAP7_75t_L
-set synchronizer_pattern {*u_sync*}
+set synchronizer_pattern {*first_stage*}
 
 # Placement
 set place_density 0.62
