@@ -62,7 +62,7 @@ module bit_packer #(
     localparam logic [5:0] LENGTH_UPPER16 = 6'(19 + INDEX_BITS);
     localparam logic [5:0] LENGTH_LITERAL = 6'd34;
 
-    // Lines whose earlier lines already exceed 3,456 bytes of stream make the page raw
+    // A page whose lines so far exceed 3,456 bytes of stream is stored raw
     localparam logic [15:0] RAW_THRESHOLD = 16'd27648;
 
     // Holding stage: with the coder's output register, one line deep
