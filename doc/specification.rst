@@ -229,11 +229,34 @@ with the page's lines offered back to back.
 ==========================  =================================================  =====
 figure                      from and to                                        value
 ==========================  =================================================  =====
-line-to-drain latency       intake handshake of a page's first line to the     TBD
+line-to-drain latency       intake handshake of a page's first line to the       291
                             first cycle of ``wr_valid`` for that page
-allocation latency          final page size registered to slot pointer          4
+allocation latency          final page size registered to slot pointer             4
                             registered
 ==========================  =================================================  =====
+
+The line-to-drain latency is the sum of the stages below. The drain starts a
+fixed time after the page's last beat, so the figure is the same for packed
+and raw pages.
+
+=============================================================  ======
+stage                                                          cycles
+=============================================================  ======
+intake handshake to ``line_valid`` at the lane pin                  3
+lane pin to the first beat in the coder                             3
+64 lines of four beats, first beat to last beat                   255
+last beat to final size registered (allocation cycle 0)             5
+allocation, cycle 0 to slot pointer registered                      4
+slot pointer to the first ``wr_valid`` at the lane pin             18
+lane ``wr_valid`` to ``wr_valid`` at the port                       3
+=============================================================  ======
+
+The allocation latency is not visible at the ports. The testbench takes it as
+the measured line-to-drain latency less the other stages of this table, so a
+change in any stage shows as a failure of one of the two figures.
+
+A completion leaves the lane two cycles after the page's last write, and
+reaches ``cpl_valid`` at least five cycles after the port accepted that write.
 
 Floorplan
 ---------
