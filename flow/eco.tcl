@@ -13,9 +13,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $corners {
-    read_spef -corner $corner $results/final_$corner.spef
-}
+read_spef $results/final.spef
 run_hook after_constraints
 
 remove_fillers

@@ -17,10 +17,10 @@ write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
 
+# The kit has one set of extraction rules, so one SPEF serves every corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
-    write_spef -corner $corner $results/final_$corner.spef
-}
+write_spef $results/final.spef
+read_spef $results/final.spef
 run_hook after_finish
 
 report_checks -path_delay max -group_path_count 20 -digits 1 > $results/reports/final_setup_paths.txt

@@ -68,4 +68,4 @@ set hold_margin 6
 
 # Routing: M2 and M3 give up more of their tracks to the cells' pins
 set route_adjustments {M2 0.5 M3 0.3 M4-M6 0.15}
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
