@@ -66,4 +66,24 @@ Ordering the chains by clock leaf, or keeping the 6 ps margin off the scan
 paths, would cut that number; neither is tried yet.
 
 The stage itself ended as a failure under the router's end-of-run checks,
-because hold was not met. Routing was not run.
+because hold was not met.
+
+Routing and finish
+------------------
+
+We took the trial on through ``flow/route.tcl`` and ``flow/finish.tcl``
+outside make, without the end-of-run checks, to try the rest of the flow
+library. Global routing left no overflow after its last pass, and the repair
+on its parasitics closed the memory paths::
+
+    [INFO GRT-9010] 74 gcell edges exceed the adjusted capacity by 84 tracks; all have free tracks.
+    [INFO DRT-0199]   Number of violations = 0.
+    wns max 0.0   tns max 0.0   worst slack min 4.4     (extracted, slow and fast)
+
+The routed lane has 42,902 cells, 56% utilization and no router violation.
+Setup has 43.9 ps to spare. The worst hold slack of 4.4 ps sits just under
+the 6 ps margin that we keep for flat timing. The first fill run stopped
+because only RVT fillers were named (DPL-0050, no filler for LVT); the list
+now has all three thresholds. The merged GDS came out with every cell at
+its LEF size. The full sign-off was not run on this layout, which rests on
+RTL that has moved since.

@@ -5,5 +5,6 @@ lane_b_synth,"lane, 9001 flops",synth,0,0,,,,10805.1,29708,lane_first_placement.
 lane_b_place,"lane, 9001 flops",place,0,0,-9.4,,,11879,32817,lane_first_placement.rst
 lane_b_cts_shared_leaf,"lane, 9001 flops",cts,-107.2,-15379.1,-412.4,,,12895,,lane_clock_tree_trial.rst
 lane_b_cts,"lane, 9001 flops",cts,-10.4,-18.9,-42.4,,,12802,41233,lane_clock_tree_trial.rst
+lane_b_route,"lane, 9001 flops",finish,0,0,4.4,0,0,12911,42902,lane_clock_tree_trial.rst
 lane_c_synth,"lane, 8443 flops",synth,0,0,,,,10596.9,28510,lane_first_placement.rst
 lane_c_place,"lane, 8443 flops",place,0,0,-10.9,,,11631,31581,lane_first_placement.rst
