@@ -73,8 +73,9 @@ Routing and finish
 
 We took the trial on through ``flow/route.tcl`` and ``flow/finish.tcl``
 outside make, without the end-of-run checks, to try the rest of the flow
-library. Global routing left no overflow after its last pass, and the repair
-on its parasitics closed the memory paths::
+library. Global routing ended with 74 gcell edges over their adjusted
+capacity, every one with free tracks left, and the repair on its parasitics
+closed the memory paths::
 
     [INFO GRT-9010] 74 gcell edges exceed the adjusted capacity by 84 tracks; all have free tracks.
     [INFO DRT-0199]   Number of violations = 0.
