@@ -183,8 +183,8 @@ module engine_tb;
   longint core_reset_end = -1;
   longint apb_reset_start = -1;
   longint apb_reset_end = -1;
-  int     core_reset_settle = 8;
-  int     apb_reset_settle = 8;
+  int     core_reset_entry = 8;
+  int     apb_reset_entry = 8;
   int     apb_reset_exit = 0;
 
   // Host models: commands
@@ -265,9 +265,15 @@ module engine_tb;
     forever #5.0 pclk = ~pclk;
   end
 
+  // Cycles count on the falling edge, so that every process sees one number at a rising edge
+  always @(negedge clk)
+    cycle++;
+
+  always @(negedge pclk)
+    pclk_cycle++;
+
   // Core-side monitors
   always @(posedge clk) begin
-    cycle++;
     if (rst_n !== rst_n_sampled) begin
       if (!rst_n)
         core_reset_start = cycle;
@@ -276,7 +282,7 @@ module engine_tb;
     end
     rst_n_sampled = rst_n;
 
-    if (core_reset_start >= 0 && cycle > core_reset_start + core_reset_settle
+    if (core_reset_start >= 0 && cycle > core_reset_start + core_reset_entry
         && (core_reset_end < core_reset_start || cycle <= core_reset_end + RESET_EXIT_CYCLES)) begin
       if ({in_ready, cmd_ready, free_ready, wr_valid, cpl_valid} !== 5'b0)
         fail($sformatf("core reset: in_ready %b cmd_ready %b free_ready %b wr_valid %b cpl_valid %b, all must be 0",
@@ -374,7 +380,9 @@ module engine_tb;
         int lane;
         int page;
         lane = (last_lane + offset) % 8;
-        if (lane_queue[lane].size() == 0 || !command_accepted[lane_queue[lane][0]])
+        // A command taken at this same edge counts from the next one
+        if (lane_queue[lane].size() == 0 || !command_accepted[lane_queue[lane][0]]
+            || command_cycle[lane_queue[lane][0]] >= cycle)
           continue;
         page = lane_queue[lane][0];
         offered_page = page;
@@ -436,7 +444,7 @@ module engine_tb;
         if (after < 0 || free_step(row) != during_step)
           continue;
         if (!free_scheduled[row] && last_line_cycle[after] >= 0
-            && cycle >= last_line_cycle[after] + longint'(ordinal % 32)) begin
+            && cycle > last_line_cycle[after] + longint'(ordinal % 32)) begin
           free_scheduled[row] = 1;
           free_queue.push_back(row);
         end
@@ -469,7 +477,6 @@ module engine_tb;
 
   // APB monitor
   always @(posedge pclk) begin
-    pclk_cycle++;
     if (presetn !== presetn_sampled) begin
       if (!presetn)
         apb_reset_start = pclk_cycle;
@@ -477,7 +484,7 @@ module engine_tb;
         apb_reset_end = pclk_cycle;
     end
     presetn_sampled = presetn;
-    if (apb_reset_start >= 0 && pclk_cycle > apb_reset_start + apb_reset_settle
+    if (apb_reset_start >= 0 && pclk_cycle > apb_reset_start + apb_reset_entry
         && (apb_reset_end < apb_reset_start || pclk_cycle <= apb_reset_end + apb_reset_exit)) begin
       if (apb_pready !== 0)
         fail("APB reset: apb_pready must be 0");
@@ -669,7 +676,8 @@ module engine_tb;
     allow_disable = 0;
   endtask
 
-  // Line-to-drain latency of one page on an otherwise idle engine
+  // Line-to-drain latency of one page on an otherwise idle engine. The command goes
+  // well ahead of the lines, so that the figure does not depend on the command path.
   task automatic probe_latency(int page, output longint line_to_drain);
     int earlier;
     wait_cycles(64);
@@ -677,7 +685,11 @@ module engine_tb;
     @(negedge clk);
     probe_page = page;
     probe_write_cycle = -1;
-    push_page(page);
+    command_queue.push_back(page);
+    while (!command_accepted[page])
+      @(negedge clk);
+    wait_cycles(32);
+    lane_queue[lane_of(page)].push_back(page);
     for (int waited = 0; waited < 4000 && resolved == earlier; waited++)
       @(negedge clk);
     if (resolved == earlier || probe_write_cycle < 0 || first_line_cycle[page] < 0) begin
@@ -741,8 +753,8 @@ module engine_tb;
     repeat (8) @(posedge pclk);
     wait_cycles(8);
     checking = 1;
-    core_reset_settle = RESET_ENTRY_CYCLES;
-    apb_reset_settle = RESET_ENTRY_CYCLES;
+    core_reset_entry = RESET_ENTRY_CYCLES;
+    apb_reset_entry = RESET_ENTRY_CYCLES;
   endtask
 
   task automatic begin_run();
