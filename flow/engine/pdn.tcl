@@ -8,15 +8,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 #
 # The spine's own grid is built as in a lane: M1 and M2 rails, M5 and M6
-# straps. M7 straps every 5.4 um run over the whole die, down to the spine's
-# M6 and to the lanes' M6 pins. The bumps sit at 50 um for each rail with
-# 16 um pads, so the M8 and M9 straps are 4 um apart (VDD and VSS
-# alternating) and every pad lands on two of its own.
+# straps. The M6 straps are counted so that they stay within the spine,
+# since the lanes' abstract does not cover all of M6. M7 straps every 5.4 um
+# run over the whole die, down to the spine's M6 and to the lanes' M6 pins.
+# The bumps sit at 50 um for each rail with 16 um pads, so the M8 and M9
+# straps are 4 um apart (VDD and VSS alternating) and every pad lands on two
+# of its own.
+set spine_strap_offset [expr {$spine_bottom - $margin_y + 2.7}]
+set spine_straps [expr {int(($spine_height - 5.4) / 10.8) + 1}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 \
+    -offset $spine_strap_offset -number_of_straps $spine_straps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0

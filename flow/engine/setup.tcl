@@ -38,3 +38,10 @@ set synchronizer_pattern {*first_stage*}
 
 # Placement
 set place_density 0.60
+
+# Clock trees: the H-tree's own buffers, then the builder's
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew_target 40
+set hold_margin 6
