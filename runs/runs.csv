@@ -8,3 +8,5 @@ lane_b_cts,"lane, 9001 flops",cts,-10.4,-18.9,-42.4,,,12802,41233,lane_clock_tre
 lane_b_route,"lane, 9001 flops",finish,0,0,4.4,0,0,12911,42902,lane_clock_tree_trial.rst
 lane_c_synth,"lane, 8443 flops",synth,0,0,,,,10596.9,28510,lane_first_placement.rst
 lane_c_place,"lane, 8443 flops",place,0,0,-10.9,,,11631,31581,lane_first_placement.rst
+engine_a_synth,"top, 18423 flops",synth,0,0,,,,8843.2,56693,engine_first_placement.rst
+engine_a_place,"top, 18423 flops",place,0,0,38.3,,,202283,84091,engine_first_placement.rst
