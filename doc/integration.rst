@@ -65,7 +65,7 @@ command                              13     west       M4, M6      550 ps
 completion                           66     west       M4, M6      550 ps
 freed slot                           34     west       M4, M6      550 ps
 APB                                  81     west       M4, M6      4.5 ns
-scan (shift mode)                    67     west       M4, M6      4.5 ns
+scan (shift mode)                    99     west       M4, M6      4.5 ns
 ``clk``                              1      south      M7
 ``pclk``, ``rst_n``, ``presetn``     3      west       M4, M6
 ===================================  =====  =========  ==========  ===========
@@ -100,12 +100,12 @@ full load, by clock gating alone.
 Scan hook-up
 ------------
 
-The engine has full scan with 33 chains on ``scan_in[32:0]`` and
-``scan_out[32:0]``, enabled by ``scan_en``. Chains 0 to 31 are clocked by
-``clk`` and chain 32 by ``pclk``, and none holds more than 2,000 flops. Both
+The engine has full scan with 49 chains on ``scan_in[48:0]`` and
+``scan_out[48:0]``, enabled by ``scan_en``. Chains 0 to 47 are clocked by
+``clk`` and chain 48 by ``pclk``, and none holds more than 2,000 flops. Both
 clocks shift at 100 MHz. Every scan flop inverts, so a chain of odd length
 returns its input inverted. ``scan_en`` must be 0 in functional operation.
-The chain lengths come with the netlist. Chain 32 must not be joined to a
+The chain lengths come with the netlist. Chain 48 must not be joined to a
 ``clk`` chain without a lockup stage.
 
 Software sequences

@@ -91,9 +91,9 @@ Scan (west edge)
 
 ==================  ===  =====  ============================================
 ``scan_en``         in   1      shift enable, 0 in functional mode
-``scan_in``         in   33     chain inputs; chains 0 to 31 are on ``clk``,
-                                chain 32 on ``pclk``
-``scan_out``        out  33     chain outputs
+``scan_in``         in   49     chain inputs; chains 0 to 47 are on ``clk``,
+                                chain 48 on ``pclk``
+``scan_out``        out  49     chain outputs
 ==================  ===  =====  ============================================
 
 In the RTL the scan outputs are driven low and the scan inputs are unread. The
@@ -268,8 +268,9 @@ APB reset (``presetn`` low, ``rst_n`` high):
   the error bits are cleared. ``apb_pready`` is low from at most four
   ``pclk`` cycles after the first edge that samples ``presetn`` low until the bank leaves reset, at
   most eight cycles after the first edge that samples it high. The host must
-  not start an access while ``presetn`` is low. An access that starts in the
-  first cycle after the bank leaves reset completes normally.
+  not start an access while ``presetn`` is low. An access may start in the
+  first cycle after ``presetn`` rises: the bank takes it up in its access
+  phase once it leaves reset, and completes it normally.
 * Each lane sees its enable fall. It finishes the pages that it has started
   with the base that it captured, completes the others as "disabled", empties
   its free lists and drops ``ENABLED``. The intake, write stream and
@@ -321,8 +322,8 @@ pin                 dir  width  description
 ``ev_free_overflow`` out 1      one-cycle pulse: a free into a full list
 ``ev_free_disabled`` out 1      one-cycle pulse: a free while not enabled
 ``scan_en``         in   1
-``scan_in``         in   4      lane chains 0 to 3
-``scan_out``        out  4
+``scan_in``         in   6      lane chains 0 to 5
+``scan_out``        out  6
 ==================  ===  =====  ============================================
 
 The spine captures ``base`` for the lane on the rising edge of the

@@ -548,23 +548,25 @@ odd. The shift test allows for each chain's parity. Chains don't mix clocks
 and never end on a synchronizer's first stage. ``scan_en`` is distributed
 through a buffer tree at each level.
 
-Each lane has four chains of about 1,350 flops (5,400 / 4). The top has 33
-chains:
+Each lane has six chains. At a dictionary depth of 8 the lane synthesizes to
+about 8,000 flops, so a lane chain holds about 1,330. The top has 49 chains:
 
 ===========  =====  ==========================================================
 chain        clock  contents
 ===========  =====  ==========================================================
-4L + k       clk    top flops, then lane ``L`` chain ``k``, then more top flops
-(0 to 31)
-32           pclk   the register bank and the ``pclk`` side of the crossings
+6L + k       clk    top flops, then lane ``L`` chain ``k``, then more top flops
+(0 to 47)
+48           pclk   the register bank and the ``pclk`` side of the crossings
 ===========  =====  ==========================================================
 
-No chain may exceed 2,000 flops. The top's ``clk`` flops (about 8,000,
-mostly the 512-bit broadcast and merge stages) add about 250 to each chain,
-which comes to about 1,600. A dictionary of 32 entries adds 512 flops a lane,
-or 128 a chain, and still leaves about 270 flops of room. Chain 32 holds about
-400. The chains are stitched by location after the first global placement, so
-the order inside a lane is fixed when the lane is handed to the top.
+No chain may exceed 2,000 flops. The top's first synthesis has about 18,000
+``clk`` flops, mostly the 512-bit broadcast and the write stations, which adds
+about 375 to each chain and brings it to about 1,700. The plan's four chains a
+lane and 33 at the top held about 2,800 flops a chain once the first
+synthesis counted the flops, so both levels got more chains. Chain 48 holds
+about 440. The chains are stitched by location after the first global
+placement, so the order inside a lane is fixed when the lane is handed to the
+top.
 
 Size
 ----
@@ -719,7 +721,7 @@ The sign-off command runs the bench on the RTL and on the netlists, and checks
 coverage, mutants, equivalence, crossings, timing, the grid, drop, DRC and
 LVS. The project's scripts cover the rest:
 
-* a shift simulation through each of the 33 chains, allowing for inversion
+* a shift simulation through each of the 49 chains, allowing for inversion
 * a short four-state simulation in which no control output is unknown after
   either reset
 * flat timing across the hierarchy at the slow and fast corners

@@ -14,7 +14,7 @@ LINE_BYTES = 64
 LINES_PER_PAGE = 64
 PAGE_BYTES = LINE_BYTES * LINES_PER_PAGE
 
-DICTIONARY_DEPTH = 16
+DICTIONARY_DEPTH = 8
 
 HEADER_BITS = 2
 MODE_DICTIONARY = 0
@@ -42,9 +42,8 @@ FREE_ACCEPTED = 0
 FREE_OVERFLOW = 1
 FREE_DISABLED = 2
 
-# Specification, "Latencies". The line-to-drain entry still reads TBD there,
-# so it stays None until the table gives a number.
-LINE_TO_DRAIN_CYCLES = None
+# Specification, "Latencies"
+LINE_TO_DRAIN_CYCLES = 291
 ALLOCATION_LATENCY_CYCLES = 4
 
 MASK32 = (1 << 32) - 1

@@ -170,14 +170,28 @@ def first_page_above(maker, total):
     raise ValueError("no page found above %d bits" % total)
 
 
-def tie_page():
+def tie_page(depth):
     """Lines whose dictionary cost ties base-plus-delta (162) or raw (514)."""
+    entry_bits = model.index_bits(depth)
+    upper24 = 11 + entry_bits
+    full = 2 + entry_bits
     rng = random.Random(77)
     lines = []
+
+    # A literal base, then a upper-24 matches, b full matches and c zeros (a
+    # zero is within reach of base-plus-delta only while the base is small)
+    for a, b, c in ((a, b, 15 - a - b) for a in range(16) for b in range(16 - a)):
+        if 2 + 34 + a * upper24 + b * full + 2 * c == 162:
+            break
     for i in range(32):
-        value = 0x50 + 0x100 * (i + 1) * 0x10001
-        words = [value] + [value + 1 + k for k in range(4)] + [value] * 11
+        value = 0x10 if c else 0x50 + 0x100 * (i + 1) * 0x10001
+        words = [value] + [value + 1 + k for k in range(a)] + [value] * b + [0] * c
         lines.append(model.words_line(words))
+        if c:
+            break
+    while len(lines) < 32:
+        value = 0x50 + 0x100 * (len(lines) + 1) * 0x10001
+        lines.append(model.words_line([value] * 16))
     for i in range(32):
         words = [rng.getrandbits(31) | 1 << 31 for _ in range(15)] + [0]
         lines.append(model.words_line(words))
@@ -194,11 +208,10 @@ def eviction_page(depth):
         if len(row) == 16:
             lines.append(model.words_line(row))
             row = []
-    rows = words[:]
     oldest = words[0]
     tail = [0xABCD0000, oldest, 0, 0x12] + [0xABCD0000, 0x12, 0x13, 0x1300] + [0] * 8
     lines.append(model.words_line(row + tail[:16 - len(row)]) if row else model.words_line(tail))
-    lines += [model.words_line(rows[:16])] * 3
+    lines += [model.words_line(words[:16])] * 3
     lines += [0] * (64 - len(lines))
     return lines
 
@@ -447,7 +460,7 @@ def run_mixed(store, maker):
     special.append([maker.stride_line(0x40001000, 4)] * 64)
     special.append([maker.stride_line(0x40001000 + 0x40 * i, 4) for i in range(64)])
     special.append(maker.alternating_modes_page())
-    special.append(tie_page())
+    special.append(tie_page(store.depth))
     special.append(exact_size_page(maker, 27648))
     special.append(first_page_above(maker, 27648))
     special.append(upper16_page(maker))
@@ -467,7 +480,7 @@ def run_mixed(store, maker):
     assert checks[4].codes[0].sizes["dictionary"] > 2 * model.BASE_DELTA_LINE_BITS - 100
     assert set(checks[6].modes) == {0, 1, 2}
     assert all(code.mode == model.MODE_DICTIONARY for code in checks[7].codes)
-    assert {code.sizes["dictionary"] for code in checks[7].codes} == {162, 514}
+    assert {162, 514} <= {code.sizes["dictionary"] for code in checks[7].codes}
     assert (checks[8].outcome, checks[8].packed_lines) == (model.OUTCOME_PACKED, 56)
     assert (checks[9].outcome, checks[9].packed_lines) == (model.OUTCOME_RAW, 57)
     assert checks[16].packed_lines == 7

@@ -21,7 +21,7 @@ class LineCodingTest(unittest.TestCase):
         self.assertEqual(page.outcome, model.OUTCOME_PACKED)
 
     def test_stride_line_takes_base_delta(self):
-        dictionary = model.Dictionary()
+        dictionary = model.Dictionary(16)
         code = model.code_line(dictionary, model.line_words(stride_line(0x40001000, 4)))
         self.assertEqual(code.mode, model.MODE_BASE_DELTA)
         self.assertEqual(code.bits, 162)
@@ -44,7 +44,7 @@ class LineCodingTest(unittest.TestCase):
 
     def test_tie_goes_to_dictionary(self):
         words = [0x50] + [0x51, 0x52, 0x53, 0x54] + [0x50] * 11
-        code = model.code_line(model.Dictionary(), words)
+        code = model.code_line(model.Dictionary(16), words)
         self.assertEqual(code.sizes["dictionary"], 162)
         self.assertEqual(code.mode, model.MODE_DICTIONARY)
 

@@ -63,8 +63,8 @@ module engine_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         scan_en = 0;
-  logic [32:0]  scan_in = '0;
-  logic [32:0]  scan_out;
+  logic [48:0]  scan_in = '0;
+  logic [48:0]  scan_out;
 
   engine dut (
     .clk         (clk),

@@ -2,7 +2,7 @@
 // pages of one subchannel. Every pin is registered inside the lane, and the
 // whole lane but its always-on stage runs below one root clock gate.
 module lane #(
-    parameter int DICTIONARY_DEPTH = 16
+    parameter int DICTIONARY_DEPTH = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -39,14 +39,14 @@ module lane #(
     output logic         ev_free_disabled,
 
     input  logic         scan_en,
-    input  logic [3:0]   scan_in,
-    output logic [3:0]   scan_out
+    input  logic [5:0]   scan_in,
+    output logic [5:0]   scan_out
 );
 
     localparam int INDEX_BITS = $clog2(DICTIONARY_DEPTH);
 
     // Chains are stitched after placement
-    assign scan_out = 4'b0000;
+    assign scan_out = 6'b000000;
 
     // Clock and reset
     logic gated_clk;

@@ -41,8 +41,8 @@ module engine (
     output logic         apb_pslverr,
 
     input  logic         scan_en,
-    input  logic [32:0]  scan_in,
-    output logic [32:0]  scan_out
+    input  logic [48:0]  scan_in,
+    output logic [48:0]  scan_out
 );
 
     // Resets
@@ -319,8 +319,8 @@ module engine (
         .ev_free_overflow(lane_free_overflow[0]),
         .ev_free_disabled(lane_free_disabled[0]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[3:0]),
-        .scan_out        (scan_out[3:0])
+        .scan_in         (scan_in[5:0]),
+        .scan_out        (scan_out[5:0])
     );
 
     lane u_lane1 (
@@ -352,8 +352,8 @@ module engine (
         .ev_free_overflow(lane_free_overflow[1]),
         .ev_free_disabled(lane_free_disabled[1]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[7:4]),
-        .scan_out        (scan_out[7:4])
+        .scan_in         (scan_in[11:6]),
+        .scan_out        (scan_out[11:6])
     );
 
     lane u_lane2 (
@@ -385,8 +385,8 @@ module engine (
         .ev_free_overflow(lane_free_overflow[2]),
         .ev_free_disabled(lane_free_disabled[2]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[11:8]),
-        .scan_out        (scan_out[11:8])
+        .scan_in         (scan_in[17:12]),
+        .scan_out        (scan_out[17:12])
     );
 
     lane u_lane3 (
@@ -418,8 +418,8 @@ module engine (
         .ev_free_overflow(lane_free_overflow[3]),
         .ev_free_disabled(lane_free_disabled[3]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[15:12]),
-        .scan_out        (scan_out[15:12])
+        .scan_in         (scan_in[23:18]),
+        .scan_out        (scan_out[23:18])
     );
 
     lane u_lane4 (
@@ -451,8 +451,8 @@ module engine (
         .ev_free_overflow(lane_free_overflow[4]),
         .ev_free_disabled(lane_free_disabled[4]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[19:16]),
-        .scan_out        (scan_out[19:16])
+        .scan_in         (scan_in[29:24]),
+        .scan_out        (scan_out[29:24])
     );
 
     lane u_lane5 (
@@ -484,8 +484,8 @@ module engine (
         .ev_free_overflow(lane_free_overflow[5]),
         .ev_free_disabled(lane_free_disabled[5]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[23:20]),
-        .scan_out        (scan_out[23:20])
+        .scan_in         (scan_in[35:30]),
+        .scan_out        (scan_out[35:30])
     );
 
     lane u_lane6 (
@@ -517,8 +517,8 @@ module engine (
         .ev_free_overflow(lane_free_overflow[6]),
         .ev_free_disabled(lane_free_disabled[6]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[27:24]),
-        .scan_out        (scan_out[27:24])
+        .scan_in         (scan_in[41:36]),
+        .scan_out        (scan_out[41:36])
     );
 
     lane u_lane7 (
@@ -550,11 +550,11 @@ module engine (
         .ev_free_overflow(lane_free_overflow[7]),
         .ev_free_disabled(lane_free_disabled[7]),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[31:28]),
-        .scan_out        (scan_out[31:28])
+        .scan_in         (scan_in[47:42]),
+        .scan_out        (scan_out[47:42])
     );
 
     // Chain 32 runs on pclk and is stitched after placement.
-    assign scan_out[32] = 1'b0;
+    assign scan_out[48] = 1'b0;
 
 endmodule
