@@ -73,7 +73,6 @@ module apb_registers (
     logic [2:0] base_index;
 
     assign word = apb_paddr[11:2];
-    assign setup = apb_psel & ~apb_penable;
     assign is_enable = word == 10'h000;
     assign is_status = word == 10'h001;
     assign is_error = word == 10'h002;
@@ -93,6 +92,10 @@ module apb_registers (
     logic [31:0]      prdata_q;
     logic             pslverr_q;
     logic             pready_q;
+
+    // An access whose setup phase fell in the last cycles of the bank's reset is
+    // taken up in its access phase, which the host holds until pready.
+    assign setup = apb_psel & (~apb_penable | ~pready_q);
 
     // Write rules
     logic enable_refused;
