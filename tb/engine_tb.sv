@@ -1009,7 +1009,8 @@ module engine_tb;
         lane4_page = page;
     while (last_line_cycle[lane4_page] < 0)
       @(negedge clk);
-    completion_mode = 1;
+    // Completions are held, so that the lane is re-enabled while its last pages drain
+    completion_mode = 2;
     lane_enables[4] = 0;
     apb_write(LANE_ENABLE, {24'd0, lane_enables});
     apb_refused(1, LANE_BASE + 12'd16, base_of(2, 4), "base write while lane 4 is ENABLED");
@@ -1019,6 +1020,8 @@ module engine_tb;
 
     base_written = 0;
     for (int poll = 0; poll < 400 && !base_written; poll++) begin
+      if (poll == 100)
+        completion_mode = 1;
       apb_read(LANE_STATUS, value);
       if (!value[4])
         break;
@@ -1038,6 +1041,8 @@ module engine_tb;
     lane_enables[4] = 1;
     apb_write(LANE_ENABLE, {24'd0, lane_enables});
     apb_read(LANE_STATUS, value);
+    if (completion_mode == 2 && !value[12])
+      fail("lane 4 BUSY is 0 while its last completion is held at the port");
     $display("lane 4 enabled again with BUSY %b", value[12]);
     wait_enabled(8'h10, 8'h10);
     completion_mode = 0;
