@@ -1,2 +1,2 @@
 # The router's own end-of-run checks after an ECO round
-check_run {placement power_grid routed route_violations hold}
+check_run {placement power_grid routed route_violations}

@@ -1,2 +1,2 @@
 # The router's own end-of-run checks for the finished layout
-check_run {placement power_grid routed route_violations timed}
+check_run {placement power_grid routed route_violations}

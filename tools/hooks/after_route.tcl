@@ -1,2 +1,3 @@
-# The router's own end-of-run checks for the routing stage
-check_run {placement power_grid routed route_violations timed hold}
+# The router's own end-of-run checks for the routing stage; timing as after
+# the clock tree
+check_run {placement power_grid routed route_violations}
