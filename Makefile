@@ -61,13 +61,14 @@ LANE_SYNTH_ENV := SYNTH_TOP=lane SYNTH_OUT=$(LANE) SYNTH_THREADS=$(SYNTH_THREADS
 LANE_PNR_ENV = BLOCK=lane PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LANE) \
     NETLIST=$(LANE)/synth.v FLOW_SDC=constraints/lane_func.sdc \
     FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
-LANE_FLOW := flow/setup.tcl flow/lane/setup.tcl constraints/lane_func.sdc tools/tools.mk $(PNR_FILES)
+LANE_FLOW_FILES := flow/setup.tcl flow/lane/setup.tcl constraints/lane_func.sdc $(PNR_FILES)
+LANE_FLOW = $(LANE_FLOW_FILES) -- "$(call PNR_RUN,,)"
 
 # Synthesis
 
 $(LANE)/synth.inputs: $(PLATFORM) FORCE
-	@$(STAMP) $@ $(LANE_RTL) constraints/lane_func.sdc $(SYNTH_FILES) tools/tools.mk \
-	    -- "$(LANE_PARAMETERS)" "$(LANE_DONT_USE)" "$(LANE_CLOCK_GATE)" "$(LANE_LIBS)"
+	@$(STAMP) $@ $(LANE_RTL) constraints/lane_func.sdc $(SYNTH_FILES) \
+	    -- "$(SYNTH_RUN) $(SYNTH_THREADS)" "$(LANE_PARAMETERS)" "$(LANE_DONT_USE)" "$(LANE_CLOCK_GATE)" "$(LANE_LIBS)"
 
 $(LANE)/synth.v: $(LANE)/synth.inputs
 	$(if $(LANE_RTL),,$(error no lane RTL under rtl/lane))
@@ -163,7 +164,7 @@ $(LANE)/early.pass: $(LANE)/2_place.odb signoff/lane.toml signoff/lane.limits.to
 	signoff run signoff/lane.toml --early $(LANE)/2_place.def > $(LANE)/early.log 2>&1
 	touch $@
 
-$(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl $(LANE_FLOW)
+$(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl $(LANE_FLOW_FILES)
 	@echo "lane floorplan and scan targets, log in $(LANE)/check_placed.log"
 	rm -f $@
 	$(LANE_PNR_ENV) FLOW_CORNERS=slow PLACED_DEF=$(LANE)/2_place.def \
