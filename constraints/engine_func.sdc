@@ -43,14 +43,14 @@ set_input_delay {*}$core -min 0 $host_in
 set_output_delay {*}$core -max 550 $host_out
 set_output_delay {*}$core -min 0 $host_out
 
-# clk: scan chains 0 to 31 (west edge)
+# clk: scan chains 0 to 47 (west edge)
 #
 # Scan has no functional budget of its own. Every chain starts and ends on
 # spine flops at the west end, beside the command port, so its ports take
 # that port's 550 ps here. The shift mode gives them the APB figure.
 set chain_in {}
 set chain_out {}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     lappend chain_in "scan_in\[$chain\]"
     lappend chain_out "scan_out\[$chain\]"
 }
@@ -68,8 +68,12 @@ if {[info exists ::flow_scan_free]} {
 } else {
     # With scan_en low the chains carry nothing: every flop ignores SI, and the
     # lanes' chain ends reach only SI pins, or the scan ports before stitching.
-    # The shift mode times these paths.
-    set_false_path -to [get_pins */SI]
+    # The shift mode times these paths. A netlist from synthesis has no SI pins
+    # yet, so that exception waits for the scan flops.
+    set scan_inputs [get_pins -quiet */SI]
+    if {[llength $scan_inputs]} {
+        set_false_path -to $scan_inputs
+    }
     set_false_path -through [get_pins u_lane*/scan_out*]
     set_false_path -to [get_pins u_lane*/scan_in*]
 }
@@ -82,11 +86,11 @@ set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 4500 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# pclk: scan chain 32 (west edge)
-set_input_delay {*}$apb -max 4500 [get_ports {scan_in[32]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[32]}]
-set_output_delay {*}$apb -max 4500 [get_ports {scan_out[32]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[32]}]
+# pclk: scan chain 48 (west edge)
+set_input_delay {*}$apb -max 4500 [get_ports {scan_in[48]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[48]}]
+set_output_delay {*}$apb -max 4500 [get_ports {scan_out[48]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[48]}]
 
 # Resets
 #

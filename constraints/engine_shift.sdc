@@ -22,10 +22,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# clk: scan chains 0 to 31 (west edge)
+# clk: scan chains 0 to 47 (west edge)
 set chain_in {}
 set chain_out {}
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     lappend chain_in "scan_in\[$chain\]"
     lappend chain_out "scan_out\[$chain\]"
 }
@@ -56,11 +56,11 @@ set_input_delay {*}$core -min 0 $host_in
 set_output_delay {*}$core -max 550 $host_out
 set_output_delay {*}$core -min 0 $host_out
 
-# pclk: scan chain 32 (west edge)
-set_input_delay {*}$apb -max 4500 [get_ports {scan_in[32]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[32]}]
-set_output_delay {*}$apb -max 4500 [get_ports {scan_out[32]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[32]}]
+# pclk: scan chain 48 (west edge)
+set_input_delay {*}$apb -max 4500 [get_ports {scan_in[48]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[48]}]
+set_output_delay {*}$apb -max 4500 [get_ports {scan_out[48]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[48]}]
 
 # pclk: APB (west edge)
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
