@@ -33,17 +33,18 @@ ENGINE_PNR_ENV = BLOCK=engine PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ENGINE)
     FLOW_THREADS=$(ENGINE_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
     LANE_VIEW_LEF=$(LANE_VIEWS)/lane.lef LANE_VIEW_LIBS="$(ENGINE_LANE_LIBS)" \
     LANE_NETLIST=$(LANE)/2_place.v
-ENGINE_FLOW := flow/setup.tcl flow/engine/setup.tcl flow/engine/lane_views.tcl \
-    flow/engine/engine.mk $(ENGINE_SDC) tools/tools.mk $(PNR_FILES)
+ENGINE_FLOW_FILES := flow/setup.tcl flow/engine/setup.tcl flow/engine/lane_views.tcl \
+    flow/engine/engine.mk $(ENGINE_SDC) $(PNR_FILES)
+ENGINE_FLOW = $(ENGINE_FLOW_FILES) -- "$(call PNR_RUN,,)"
 
 $(ENGINE)/%: PNR_THREADS := $(ENGINE_THREADS)
 
 # Synthesis
 
 $(ENGINE)/synth.inputs: $(PLATFORM) FORCE
-	@$(STAMP) $@ $(ENGINE_RTL) $(ENGINE_BOX_RTL) $(ENGINE_SDC) $(SYNTH_FILES) tools/tools.mk \
-	    flow/engine/engine.mk \
-	    -- "$(ENGINE_BLACK_BOXES)" "$(ENGINE_DONT_USE)" "$(ENGINE_CLOCK_GATE)" "$(ENGINE_LIBS)"
+	@$(STAMP) $@ $(ENGINE_RTL) $(ENGINE_BOX_RTL) $(ENGINE_SDC) $(SYNTH_FILES) flow/engine/engine.mk \
+	    -- "$(SYNTH_RUN) $(ENGINE_THREADS)" "$(ENGINE_BLACK_BOXES)" "$(ENGINE_DONT_USE)" \
+	    "$(ENGINE_CLOCK_GATE)" "$(ENGINE_LIBS)"
 
 $(ENGINE)/synth.v: $(ENGINE)/synth.inputs
 	$(if $(ENGINE_RTL),,$(error no top RTL under rtl/top))

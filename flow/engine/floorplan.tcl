@@ -99,7 +99,7 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 # 5 and 6. The intake and write stream (1,071 pins) are centred on the south
 # edge on M7, one on every fourth track, and reach the spine over lanes 5 and
 # 6. The west end of the spine takes command, completion, freed slot, APB,
-# scan, pclk, rst_n and presetn (264 pins) on M4 and M6.
+# scan, pclk, rst_n and presetn (296 pins) on M4 and M6.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set centre [expr {$first_column + 2 * $column_pitch - ($column_pitch - $lane_width) / 2}]
 place_pin -pin_name clk -layer M7 -location [list $centre 0] -force_to_die_boundary
@@ -112,10 +112,11 @@ set_io_pin_constraint -pin_names $south \
 set west_bottom [expr {$spine_bottom + 2.0}]
 set west_top [expr {$spine_top - 2.0}]
 set west_third [expr {($west_top - $west_bottom) / 3}]
-set apb [get_ports {pclk presetn apb_* scan_in[32] scan_out[32]}]
+set pclk_chain [dict get $scan_chains clk]
+set apb [get_ports [list pclk presetn apb_* "$scan_in_port\[$pclk_chain\]" "$scan_out_port\[$pclk_chain\]"]]
 set host [get_ports {rst_n cmd_* cpl_* free_*}]
 set scan [list [get_ports $scan_enable]]
-for {set chain 0} {$chain < 32} {incr chain} {
+for {set chain 0} {$chain < $pclk_chain} {incr chain} {
     lappend scan [get_ports "$scan_in_port\[$chain\]"] [get_ports "$scan_out_port\[$chain\]"]
 }
 set_io_pin_constraint -pin_names $apb -region left:[expr {$west_top - $west_third}]-$west_top

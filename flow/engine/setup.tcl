@@ -26,9 +26,9 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Scan: 32 chains on clk through the lanes' chains, one on pclk
-set scan_chains {clk 32 pclk 1}
-set lane_chains 4
+# Scan: 48 chains on clk through the lanes' chains, one on pclk
+set scan_chains {clk 48 pclk 1}
+set lane_chains 6
 set scan_chain_limit 2000
 set scan_enable scan_en
 set scan_in_port scan_in
