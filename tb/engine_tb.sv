@@ -18,10 +18,9 @@ module engine_tb;
   localparam logic [11:0] LANE_BASE = 12'h200;
   localparam logic [11:0] UNMAPPED = 12'h080;
 
-  // Reset windows (Interface, "Reset of one domain alone"): the ports may still take
-  // transfers for four cycles after the first edge that samples the reset low, are
-  // low while the logic behind them is in reset, and are back within eight cycles of
-  // the first edge that samples it high.
+  // The ports may still take transfers for four cycles after the first edge that samples
+  // a reset low, stay low while the logic behind them is in reset, and are back within
+  // eight cycles of the first edge that samples it high.
   localparam int RESET_ENTRY_CYCLES = 4;
   localparam int RESET_EXIT_CYCLES = 3;
   localparam int RESET_RETURN_CYCLES = 8;
@@ -700,9 +699,9 @@ module engine_tb;
     probe_page = -1;
   endtask
 
-  // The allocation latency has no port of its own: the table's line-to-drain figure
-  // contains it, so we take the measured line-to-drain less the stages that the table
-  // places outside the allocator (its line-to-drain value minus its allocation value).
+  // The allocation latency has no port of its own. We take the measured line-to-drain
+  // latency less the model's stages outside the allocator (its line-to-drain latency
+  // minus its allocation latency), so a slip in any stage fails one of the two figures.
   function automatic longint allocation_from(longint line_to_drain);
     return line_to_drain - (longint'(model_line_to_drain) - longint'(model_allocation));
   endfunction
