@@ -24,7 +24,7 @@ module offset_table (
     output logic [127:0] write_data
 );
 
-    logic [15:0]  entry [64];
+    logic [63:0][15:0] entry;
     logic [5:0]   line_index;
     logic [15:0]  sum;
     logic [5:0]   index;
@@ -34,9 +34,16 @@ module offset_table (
     assign index = line_first ? 6'd0 : line_index;
 
     // Prefix sums
+    for (genvar e = 0; e < 64; e++) begin : g_entry
+        always_ff @(posedge clk) begin
+            if (line_valid && index == 6'(e)) begin
+                entry[e] <= sum;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (line_valid) begin
-            entry[index] <= sum;
             page_bits <= sum;
             line_index <= index + 6'd1;
         end
