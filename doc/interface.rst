@@ -194,8 +194,9 @@ offset   name              type  description
 ``ENABLED`` is the core's own state of a lane: it rises when the core sees the
 lane's enable rise, and falls only when the core sees the enable low, the
 lane has finished every page that it had started, and its free lists are
-empty again. ``BUSY`` is high while the lane holds a page or a write or
-completion that has not left the engine. ``CORE_RESET`` is high while the core
+empty again. ``BUSY`` is high while a page accepted for the lane (from its
+command) has not completed, or the lane holds a write or completion that has
+not left the engine. ``CORE_RESET`` is high while the core
 is in reset.
 
 Write rules, each checked in the access cycle against the register state and
@@ -204,15 +205,16 @@ the synchronized status:
 * A write to ``LANE_BASE`` L completes with ``apb_pslverr`` and changes nothing
   when ``LANE_ENABLE`` bit L is 1 or ``ENABLED`` bit L is 1.
 * A write to ``LANE_ENABLE`` that sets a bit L that is now 0 while ``ENABLED``
-  bit L is still 1 (the lane has not finished its disable) completes with
+  bit L or ``BUSY`` bit L is still 1 (the lane has not finished its disable,
+  or pages commanded for it have not completed) completes with
   ``apb_pslverr`` and changes nothing, for every lane.
 * Clearing an enable bit is always accepted.
 * ``ERROR`` bits are cleared by writing 1. An error event in the same cycle as
   the clear leaves the bit set.
 
 Software therefore changes a lane's base in this order: clear its enable bit,
-wait for ``ENABLED`` bit L to read 0, write the base, set the enable bit, and
-then supply the lane's free slots again, because a disable empties the free
+wait for ``ENABLED`` and ``BUSY`` bit L to read 0, write the base, set the
+enable bit, and then supply the lane's free slots again, because a disable empties the free
 lists.
 
 Counters are 32 bits, held in the core and counting modulo 2\ :sup:`32`. A read
@@ -231,7 +233,9 @@ copy until the lane is disabled and idle. A page is coded, allocated and
 written with the base that the lane held when the page started. The write
 rules above keep ``LANE_BASE`` stable whenever the core may capture it.
 
-A page whose command reaches a lane that is not enabled is consumed from the
+A page is coded only if the lane's synchronized enable and ``ENABLED`` are
+both 1 when its first line reaches the coder. A page whose command reaches a
+lane that is not enabled is consumed from the
 intake at the normal rate and completes as "disabled" with nothing written, so
 a disabled lane never blocks the intake or the command queue. When a lane's
 enable falls, the lane finishes the pages that it has already started (their

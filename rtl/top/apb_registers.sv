@@ -102,7 +102,7 @@ module apb_registers (
     logic base_refused;
     logic write_allowed;
 
-    assign enable_refused = (apb_pwdata[7:0] & ~enable_q & enabled_seen) != '0;
+    assign enable_refused = (apb_pwdata[7:0] & ~enable_q & (enabled_seen | busy_seen)) != '0;
     assign base_refused = enable_q[base_index] | enabled_seen[base_index];
     assign write_allowed = (is_enable & ~enable_refused) | (is_base & ~base_refused) | is_error;
 
