@@ -91,11 +91,23 @@ $(ENGINE)/early.pass: $(ENGINE)/2_place.odb signoff/engine.toml signoff/engine.l
 	signoff run signoff/engine.toml --early $(ENGINE)/2_place.def > $(ENGINE)/early.log 2>&1
 	touch $@
 
+$(ENGINE)/check_placed.pass: $(ENGINE)/2_place.odb scripts/engine_check_placed.tcl $(ENGINE_FLOW_FILES)
+	@echo "engine floorplan and scan targets, log in $(ENGINE)/check_placed.log"
+	rm -f $@
+	$(ENGINE_PNR_ENV) FLOW_CORNERS=slow PLACED_DEF=$(ENGINE)/2_place.def \
+	    $(call PNR_SCRIPT,scripts/engine_check_placed.tcl) > $(ENGINE)/check_placed.log 2>&1
+	touch $@
+
 # Targets
 
-.PHONY: engine-synth engine-floorplan engine-place engine-early
+.PHONY: engine-synth engine-floorplan engine-place engine-early engine-check ci-engine
 
 engine-synth: $(ENGINE)/synth.v
 engine-floorplan: $(ENGINE)/1_floorplan.odb
 engine-place: $(ENGINE)/2_place.odb
 engine-early: $(ENGINE)/early.pass
+engine-check: $(ENGINE)/check_placed.pass
+
+ci-engine: engine-place
+	$(MAKE) engine-early
+	$(MAKE) engine-check
