@@ -16,15 +16,17 @@ def main():
     parser.add_argument("design", nargs="?", default="engine", help="name under designs/")
     parser.add_argument("--runs", nargs="*", help="run only these tests (by +test value)")
     parser.add_argument("--models", default="sim/models", help="folder of the macros' simulation models")
-    parser.add_argument("--extra", nargs="*", default=[], help="more model files, such as kit cells")
+    parser.add_argument("--extra", nargs="*", default=["tests/models/ICGx4_ASAP7_75t_L.sv"],
+                        help="more model files, such as kit cells")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--build", default="build/verif2", help="build folder, one subfolder a design")
     arguments = parser.parse_args()
 
     with open(os.path.join(ROOT, "designs", arguments.design + ".json")) as handle:
         design = json.load(handle)
     bench = design["bench"]
-    build = os.path.join(ROOT, "build", "verif", arguments.design)
+    build = os.path.join(ROOT, arguments.build, arguments.design)
     binary = os.path.join(build, "V" + bench["top"])
 
     # The bench's files come first only when it tests a block in place
