@@ -599,13 +599,18 @@ def run_apb_reset(store, maker):
     for lane in range(8):
         supply_for(run, 1, 1, lane, SlotPool(0xA00), needs[lane], spare=1)
 
-    # Lane 4 disabled while busy, then a third base; two slots for three pages
-    run.program(2, 4, 0x06543210)
+    # Lane 4 is disabled with one more page commanded whose lines come only after
+    # the disable, so the page must end disabled whatever the lane's base is then
+    run.program(2, 4, 0x00800000 * 5 + 0x10000, enable=False)
+    run.page(2, 1, 4, maker.zero_page())
+
+    # A third base once ENABLED and BUSY are low; two slots for three pages
+    run.program(3, 4, 0x06543210)
     pool = SlotPool(0xB00)
-    run.free(2, 2, 4, 0, pool.take(0))
-    run.free(2, 2, 4, 7, pool.take(7))
+    run.free(3, 2, 4, 0, pool.take(0))
+    run.free(3, 2, 4, 7, pool.take(7))
     for lines in (maker.zero_page(), maker.random_page(), maker.zero_page()):
-        run.page(2, 2, 4, lines)
+        run.page(3, 2, 4, lines)
     return run
 
 

@@ -628,9 +628,26 @@ module engine_tb;
     wait_cycles(32);
   endtask
 
+  // A lane takes a new base and its enable only once ENABLED and BUSY read 0
+  task automatic wait_idle(input logic [7:0] lanes);
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      apb_read(LANE_STATUS, status);
+      if (((status[7:0] | status[15:8]) & lanes) == 0)
+        return;
+    end
+    fail($sformatf("ENABLED %h BUSY %h for lanes %h never fell", status[7:0], status[15:8], lanes));
+  endtask
+
   task automatic program_step(int step);
     logic [7:0] lanes;
+    logic [7:0] moved;
     lanes = '0;
+    moved = '0;
+    for (int row = 0; row < base_count; row++)
+      if (int'(base_rows[row][47:40]) == step)
+        moved[base_rows[row][34:32]] = 1;
+    wait_idle(moved & ~lane_enables);
     for (int row = 0; row < base_count; row++)
       if (int'(base_rows[row][47:40]) == step) begin
         apb_write(LANE_BASE + 12'(4 * base_rows[row][34:32]), {1'b0, base_rows[row][30:0]});
@@ -950,7 +967,8 @@ module engine_tb;
     logic error;
     int waited;
     int lane4_page;
-    bit base_written;
+    int held_page;
+    int lane4_done;
 
     begin_run();
     push_pages(0);
@@ -962,15 +980,15 @@ module engine_tb;
     lane_enables = '0;
     mark_may_disable(8'hFF, 0);
     repeat (10) @(posedge pclk);
-    presetn <= 1;
-    expected_error = '0;
 
-    // An access from the first cycle after the reset waits for the bank and then completes
+    // An access set up in the first cycle after presetn rises waits for the bank and completes
     @(posedge pclk);
+    presetn <= 1;
     apb_psel <= 1;
     apb_penable <= 0;
     apb_pwrite <= 0;
     apb_paddr <= LANE_ENABLE;
+    expected_error = '0;
     @(posedge pclk);
     apb_penable <= 1;
     waited = 1;
@@ -980,10 +998,10 @@ module engine_tb;
       waited++;
     end
     if (apb_pready !== 1 || waited > RESET_RETURN_CYCLES || apb_pslverr !== 0 || apb_prdata !== 0)
-      fail($sformatf("access set up in the first cycle after APB reset: pready %b %0d cycles later, pslverr %b, prdata %h",
+      fail($sformatf("access set up in the first cycle after presetn rose: pready %b %0d cycles later, pslverr %b, prdata %h",
                      apb_pready, waited + 1, apb_pslverr, apb_prdata));
     else
-      $display("access set up in the first cycle after APB reset completed %0d cycles later", waited + 1);
+      $display("access set up in the first cycle after presetn rose completed %0d cycles later", waited + 1);
     apb_psel <= 0;
     apb_penable <= 0;
     apb_expect(LANE_BASE + 12'd12, 32'h0, "LANE_BASE 3 after APB reset");
@@ -1000,55 +1018,74 @@ module engine_tb;
     send_frees(1);
     push_pages(1);
 
-    // Disable lane 4 once every page queued for it has started, so that each of them
-    // must finish with the old base, then move its base while it drains
+    // One more page for lane 4 is commanded now, but its lines are held until the lane has
+    // dropped ENABLED, so it is still queued when the enable falls
+    held_page = first_page(2, 4);
+    @(negedge clk);
+    command_queue.push_back(held_page);
+
+    // Disable lane 4 once every step 1 page of it has started, so that each of them
+    // must finish with the old base
     lane4_page = -1;
     for (int page = 0; page < page_count; page++)
       if (step_of(page) == 1 && lane_of(page) == 4)
         lane4_page = page;
     while (last_line_cycle[lane4_page] < 0)
       @(negedge clk);
-    // Completions are held, so that the lane is re-enabled while its last pages drain
+    for (waited = 0; waited < 2000 && !command_accepted[held_page]; waited++)
+      @(negedge clk);
+    if (!command_accepted[held_page])
+      fail("the held lane 4 page was not commanded before the disable");
+
+    // Completions are held, so that ENABLED cannot fall before the refused writes
     completion_mode = 2;
     lane_enables[4] = 0;
     apb_write(LANE_ENABLE, {24'd0, lane_enables});
-    apb_refused(1, LANE_BASE + 12'd16, base_of(2, 4), "base write while lane 4 is ENABLED");
+    apb_refused(1, LANE_BASE + 12'd16, base_of(3, 4), "base write while lane 4 is ENABLED");
     apb_expect(LANE_BASE + 12'd16, base_of(1, 4), "LANE_BASE 4 after refused write");
     apb_refused(1, LANE_ENABLE, {24'd0, lane_enables | 8'h10}, "enable of lane 4 while ENABLED is 1");
     apb_expect(LANE_ENABLE, {24'd0, lane_enables}, "LANE_ENABLE after refused write");
-
-    base_written = 0;
-    for (int poll = 0; poll < 400 && !base_written; poll++) begin
-      if (poll == 100)
-        completion_mode = 1;
-      apb_read(LANE_STATUS, value);
-      if (!value[4])
-        break;
-      apb_access(1, LANE_BASE + 12'd16, base_of(2, 4), value, error);
-      if (!error) begin
-        // ENABLED may fall between the status read and the write
-        apb_read(LANE_STATUS, value);
-        if (value[4])
-          fail("base write to lane 4 accepted while ENABLED is 1");
-        base_written = 1;
-      end else
-        apb_expect(LANE_BASE + 12'd16, base_of(1, 4), "LANE_BASE 4 after refused write");
-    end
-    if (!base_written)
-      apb_write(LANE_BASE + 12'd16, base_of(2, 4));
-    apb_expect(LANE_BASE + 12'd16, base_of(2, 4), "LANE_BASE 4 after the disable");
-    lane_enables[4] = 1;
-    apb_write(LANE_ENABLE, {24'd0, lane_enables});
-    apb_read(LANE_STATUS, value);
-    if (completion_mode == 2 && !value[12])
-      fail("lane 4 BUSY is 0 while its last completion is held at the port");
-    $display("lane 4 enabled again with BUSY %b", value[12]);
-    wait_enabled(8'h10, 8'h10);
     completion_mode = 0;
-    wait_resolved(1, 100000);
-    send_frees(2);
-    push_pages(2);
+
+    // ENABLED falls with the held page still queued, and BUSY must stay up for it
+    value = '1;
+    for (int poll = 0; poll < 400 && value[4]; poll++)
+      apb_read(LANE_STATUS, value);
+    if (value[4])
+      fail("lane 4 ENABLED never fell after its disable");
+    if (!value[12])
+      fail($sformatf("LANE_STATUS %h: lane 4 BUSY is 0 while a page commanded for it has not completed", value));
+
+    // Setting bit 4 is refused while BUSY is 1, and the clear of bit 0 in the same write is dropped too
+    apb_refused(1, LANE_ENABLE, {24'd0, (lane_enables | 8'h10) & ~8'h01}, "enable of lane 4 while BUSY is 1");
+    apb_expect(LANE_ENABLE, {24'd0, lane_enables}, "LANE_ENABLE after the write refused for BUSY");
+    wait_cycles(40);
+    apb_read(LANE_STATUS, value);
+    if (value[4] || !value[12])
+      fail($sformatf("LANE_STATUS %h after the refused enable: lane 4 must stay disabled and busy", value));
+
+    // The held page's lines now reach a disabled lane: it ends disabled and writes nothing
+    @(negedge clk);
+    lane_queue[4].push_back(held_page);
+    lane4_done = 0;
+    for (int page = 0; page < page_count; page++)
+      if (step_of(page) <= 2 && lane_of(page) == 4)
+        lane4_done++;
+
+    // Software sequence: ENABLED and BUSY low, base, enable, then the free slots again
+    value = '1;
+    for (int poll = 0; poll < 400 && (value[4] || value[12]); poll++)
+      apb_read(LANE_STATUS, value);
+    if (value[4] || value[12])
+      fail($sformatf("LANE_STATUS %h: lane 4 never became idle", value));
+    else if (lane_completions[4] != lane4_done)
+      fail($sformatf("lane 4 BUSY fell after %0d of its %0d completions", lane_completions[4], lane4_done));
     wait_resolved(2, 100000);
+    program_step(3);
+    apb_expect(LANE_BASE + 12'd16, base_of(3, 4), "LANE_BASE 4 after the disable");
+    send_frees(3);
+    push_pages(3);
+    wait_resolved(3, 100000);
     check_registers();
   endtask
 
