@@ -1,9 +1,8 @@
 # Engine clock trees: an H-tree on clk from the spine centre to four column
-# taps, the tree builder under each tap, and a small tree of its own on pclk
+# taps, the tree builder under each tap's spine registers, and a small tree of
+# its own on pclk
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # One buffer of the H-tree, placed and kept as built
 proc tree_buffer {name x y input} {
@@ -45,27 +44,33 @@ set sinks [lmap iterm [$clock_net getITerms] {
 }]
 
 # H-tree: the trunk from the pin runs north between lanes 5 and 6 to the
-# centre buffer, which drives one branch buffer to the west and one to the
-# east, each of which drives two column taps.
+# centre buffer, which drives a repeater and then a branch buffer to the west
+# and to the east, each of which drives two column taps. A tap drives its two
+# lanes' clock pins itself, and its spine registers through a buffer of their
+# own, under which the tree builder works.
 set trunk [tree_buffer clock_tree_centre $tree_centre $spine_centre $clock_net]
+set pitch [expr {[dict get $columns 2] - [dict get $columns 1]}]
 set branches {}
-foreach side {west east} offset {-1 1} {
-    set x [expr {$tree_centre + $offset * ([dict get $columns 2] - [dict get $columns 1])}]
-    dict set branches $side [tree_buffer clock_tree_$side $x $spine_centre $trunk]
+foreach side {west east} sign {-1 1} {
+    set repeated [tree_buffer clock_tree_${side}_repeater [expr {$tree_centre + $sign * $pitch / 2}] $spine_centre $trunk]
+    dict set branches $side [tree_buffer clock_tree_$side [expr {$tree_centre + $sign * $pitch}] $spine_centre $repeated]
 }
 set taps {}
+set spine_taps {}
 dict for {column x} $columns {
     set side [expr {$column < 2 ? "west" : "east"}]
-    dict set taps $column [tree_buffer clock_tree_column$column $x $spine_centre [dict get $branches $side]]
+    set tap [tree_buffer clock_tree_column$column $x $spine_centre [dict get $branches $side]]
+    dict set taps $column $tap
+    dict set spine_taps $column [tree_buffer clock_tree_spine$column $x $spine_centre $tap]
 }
 
-# Each sink moves to the tap of its column: a lane's clock pin by the lane's
-# index, a spine register by the nearer column centre
+# Each sink moves to its column: a lane's clock pin onto the tap by the lane's
+# index, a spine register under the tap's spine buffer by the nearer column
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $lane_master} {
         regexp {([0-9]+)$} [$inst getName] -> index
-        set column [expr {$index % 4}]
+        set target [dict get $taps [expr {$index % 4}]]
     } else {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -75,13 +80,15 @@ foreach iterm $sinks {
                 set column $candidate
             }
         }
+        set target [dict get $spine_taps $column]
     }
     $iterm disconnect
-    $iterm connect [dict get $taps $column]
+    $iterm connect $target
 }
 
-# The builder works under the taps, under every clock gate and on pclk
-set tree_nets [dict values $taps]
+# The builder works under the spine buffers, under every clock gate and on
+# pclk, and leaves the H-tree as built
+set tree_nets [dict values $spine_taps]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend tree_nets [[$inst findITerm GCLK] getNet]
@@ -93,9 +100,5 @@ set_wire_rc -clock -layer M6
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_target
 
-foreach name {clock_tree_centre clock_tree_west clock_tree_east} {
-    set_dont_touch [get_cells $name]
-}
-foreach column [dict keys $columns] {
-    set_dont_touch [get_cells clock_tree_column$column]
-}
+set_dont_touch [get_cells clock_tree_*]
+set_dont_touch [get_nets clock_tree_*]
