@@ -1,5 +1,8 @@
-Engine: first synthesis and placement
-=====================================
+Engine: first synthesis and placements
+======================================
+
+Run a
+-----
 
 The top was synthesized from the committed RTL (``rtl/top`` at e7f3b61,
 ``rtl/common`` at 045a0ee) with the eight lanes as black boxes, and laid out
@@ -11,7 +14,7 @@ rest on that view of a placed lane with ideal clocks, and are estimates until
 the routed lane's views exist.
 
 Synthesis
----------
+~~~~~~~~~
 
 =============================  ==========  ========  =========  ===========
 netlist                        cells       flops     area       clock
@@ -40,7 +43,7 @@ clk flops. The RTL has 18,423 flops (17,985 on clk, 438 on pclk), and 17,541
 of the 56,693 cells are the inverters that follow ASAP7's inverting flops.
 
 Placement
----------
+~~~~~~~~~
 
 The lane view is 193.968 x 122.040 um, so the floorplan came out at
 817.614 x 335.340 um (spine 80.46 um) against the plan's 752 x 313 um. Both
@@ -88,7 +91,7 @@ enable fan-out into ``u_write_merge.port_q``. That path lies wholly in the
 top and no longer shows among the closest.
 
 Scan
-----
+~~~~
 
 Every chain is over the 2,000 flop limit::
 
@@ -103,19 +106,58 @@ stitching can meet the limit. Either the RTL sheds about a third of its
 flops at both levels, or the Interface gets more scan ports (at least 45 clk
 chains) and the lane more chains.
 
+Run b: six lane chains and 49 top chains
+----------------------------------------
+
+The Interface then gave each lane six chains and the top 49 ports, and the
+lane went to a dictionary depth of 8. The top was synthesized again (56,700
+cells, 18,423 flops, met by the estimate) and laid out against a slow view
+of the lane placed with six chains, again written in the engine's own build
+folder, since the lane's handed-over abstract still had four. The lane view
+is 187.056 x 117.720 um, which makes the die 789.966 x 326.700 um.
+
+=================================  ==============  ==============
+figure                             run a           run b
+=================================  ==============  ==============
+die                                817.6 x 335.3   790.0 x 326.7
+spine cells (no taps or lanes)     84,091          81,810
+of which repair buffers            27,468          25,192
+area, cells, taps and lanes        202,283 um2     188,881 um2
+utilization of the core            77%             77%
+WNS / TNS, slow corner, setup      0 / 0 ps        0 / 0 ps
+worst hold (ideal clocks)          +38.3 ps        +38.6 ps
+longest clk chain                  2,823           1,705
+pclk chain                         438             438
+=================================  ==============  ==============
+
+Every chain is now within the limit (lane chains of 1,329 and 371 to 376
+spine flops), and the check of the placed engine passes::
+
+    engine_check_placed: die 789.966 x 326.700 um, spine 80.460 um, chains 438 1700 1701 1702 1703 1704 1705
+
+The closest setup paths moved to the completion port
+(``u_completion_merge.port_q[27]`` to ``cpl_data[27]``, 45.6 ps), ``wr_ready``
+into ``u_write_merge.occupancy_q`` (51.0 ps) and the event counters' carry
+(51.5 ps).
+
 What failed or went unchecked
 -----------------------------
 
-* Under ``--no-guess`` the placement stops after timing-driven placement with
-  ``STA-3792 a model cannot know that these pins switch as one:
-  u_lane3/free_index[19], ... u_lane3/scan_in[0] ...``, a message about the
-  lane's timing model, so ``make engine-place`` fails until the lane's views
-  or the allowed messages change.
-* The early sign-off passed lock, placement (taps), sdc, constrained and
-  exceptions on the placed DEF of the same flow with a stand-in lane view of
-  the planned size. It was not repeated on this run.
-* Equivalence, the crossings, routing and the full sign-off were not run. A
-  trial of ``flow/engine/clock.tcl`` built the H-tree and met setup and hold
-  at the slow corner after repair, but put the top's flops at 381 to 648 ps
-  of insertion delay, over the 270 ps that the plan gives the top, because
-  the H-tree's legs of 100 to 200 um have no repeaters yet.
+* Under ``--no-guess`` both placements stop at the first timing after the
+  chains are stitched, with ``STA-3792 a model cannot know that these pins
+  switch as one: u_lane3/free_index[0], ... u_lane3/scan_in[0] ...``, a
+  message about the lane's timing model. Both runs were placed without
+  ``--no-guess``, and ``make engine-place`` fails until the lane's views or
+  the allowed messages change.
+* The early sign-off with the engine's configuration passed lock, placement
+  (taps), sdc, constrained and exceptions on run a's placed DEF with the
+  handed-over four-chain lane views. Run b waits for six-chain views from the
+  lane's own build.
+* Equivalence, the crossings, routing and the full sign-off were not run.
+* A trial of ``flow/engine/clock.tcl`` on run a put the lanes' clock pins at
+  384 ps and the top's flops at 381 to 648 ps. Repeaters on the 200 um legs,
+  and the lanes' pins hung on the taps themselves, brought the lane pins to
+  295 ps on run b, still over the 270 ps that the plan gives the top, with
+  the top's flops at up to 665 ps. Setup and hold met at the slow corner
+  after repair in both trials. The fast corner and the balance against the
+  lanes' own latency were not looked at.

@@ -10,3 +10,5 @@ lane_c_synth,"lane, 8443 flops",synth,0,0,,,,10596.9,28510,lane_first_placement.
 lane_c_place,"lane, 8443 flops",place,0,0,-10.9,,,11631,31581,lane_first_placement.rst
 engine_a_synth,"top, 18423 flops",synth,0,0,,,,8843.2,56693,engine_first_placement.rst
 engine_a_place,"top, 18423 flops",place,0,0,38.3,,,202283,84091,engine_first_placement.rst
+engine_b_synth,"top, 18423 flops",synth,0,0,,,,8842.2,56700,engine_first_placement.rst
+engine_b_place,"top, 18423 flops",place,0,0,38.6,,,188881,81810,engine_first_placement.rst
