@@ -20,7 +20,7 @@ def main():
                         help="more model files, such as kit cells")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--no-build", action="store_true")
-    parser.add_argument("--build", default="build/verif2", help="build folder, one subfolder a design")
+    parser.add_argument("--build", default="build/verif2/bench", help="build folder, one subfolder a design")
     arguments = parser.parse_args()
 
     with open(os.path.join(ROOT, "designs", arguments.design + ".json")) as handle:
