@@ -151,8 +151,9 @@ What failed or went unchecked
   the allowed messages change.
 * The early sign-off with the engine's configuration passed lock, placement
   (taps), sdc, constrained and exceptions on run a's placed DEF with the
-  handed-over four-chain lane views. Run b waits for six-chain views from the
-  lane's own build.
+  handed-over four-chain lane views, and on run b's with the six-chain views
+  of the engine's build folder (all three corners). Run b is still to be
+  repeated on the views that the lane's own build hands over.
 * Equivalence, the crossings, routing and the full sign-off were not run.
 * A trial of ``flow/engine/clock.tcl`` on run a put the lanes' clock pins at
   384 ps and the top's flops at 381 to 648 ps. Repeaters on the 200 um legs,
