@@ -13,13 +13,18 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 run_hook after_constraints
 
-# Synthesized area, standard cells and macros apart
+# Area of the scan netlist, standard cells and macros apart: each flop is
+# counted at the size of the scan flop that will replace it
+source flow/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[scan_twin $master] ne "NULL"} {
+        set master [scan_twin $master]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -27,12 +32,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-puts [format "floorplan: synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: scan netlist cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 source flow/$block_name/floorplan.tcl
 source flow/pdn.tcl
 
-source flow/scan.tcl
 scan_swap
 global_connect
 

@@ -51,22 +51,29 @@ proc remove_unloaded_ties {} {
     return $removed
 }
 
+# The scan flop that replaces a flop of this master, or NULL for other cells.
+# ASAP7's scan flops have only QN, as the flops that synthesis maps to, so D,
+# CLK and QN keep their nets and the chains invert.
+proc scan_twin {master} {
+    if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge drive flavour]} {
+        return NULL
+    }
+    set twin [[ord::get_db] findMaster SDF${edge}x${drive}_$flavour]
+    if {$twin eq "NULL"} {
+        error "scan: no scan twin for [$master getName]"
+    }
+    return $twin
+}
+
 proc scan_swap {} {
     set block [ord::get_db_block]
-    set db [ord::get_db]
     set enable_net [port_net $::scan_enable]
 
-    # Flops to scan flops. ASAP7's scan flops have only QN, as the flops that
-    # synthesis maps to, so D, CLK and QN keep their nets and the chains invert.
     set swapped 0
     foreach inst [$block getInsts] {
-        set master_name [[$inst getMaster] getName]
-        if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive flavour]} {
-            continue
-        }
-        set scan_master [$db findMaster SDF${edge}x${drive}_$flavour]
+        set scan_master [scan_twin [$inst getMaster]]
         if {$scan_master eq "NULL"} {
-            error "scan: no scan twin for $master_name"
+            continue
         }
         set name [$inst getName]
         set nets {}

@@ -48,7 +48,7 @@ set macro_supply_layers {M4 M5}
 set macro_grid_halo {2.0 2.0 2.0 2.0}
 
 # Scan: chains for each clock, at most this many flops each
-set scan_chains {clk 4}
+set scan_chains {clk 6}
 set scan_chain_limit 2000
 set scan_enable scan_en
 set scan_in_port scan_in
