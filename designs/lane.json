@@ -75,7 +75,12 @@
     "fakeram7_256x32"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/lane/setup.tcl",
+    "sdc": [
+      "constraints/lane_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_alloc_latency_cycles",
     "claimed": null
