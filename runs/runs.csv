@@ -12,3 +12,12 @@ engine_a_synth,"top, 18423 flops",synth,0,0,,,,8843.2,56693,engine_first_placeme
 engine_a_place,"top, 18423 flops",place,0,0,38.3,,,202283,84091,engine_first_placement.rst
 engine_b_synth,"top, 18423 flops",synth,0,0,,,,8842.2,56700,engine_first_placement.rst
 engine_b_place,"top, 18423 flops",place,0,0,38.6,,,188881,81810,engine_first_placement.rst
+lane_d_synth,"lane, depth 8, 7971 flops",synth,0,0,,,,10147.1,25483,lane_scan_area_outline.rst
+lane_d_place,"lane, depth 8, 7971 flops",place,0,0,-11.5,,,11130,28396,lane_scan_area_outline.rst
+lane_d_cts,"lane, depth 8, 7971 flops",cts,0,0,2.0,,,11900,,lane_scan_area_outline.rst
+lane_d_route,"lane, depth 8, 7971 flops",finish,0,0,3.8,0,0,12037,37158,lane_scan_area_outline.rst
+lane_e_place,"lane, depth 8, 7971 flops",place,0,0,-11.7,,,11122,,lane_scan_area_outline.rst
+lane_f_synth,"lane, depth 8, 7971 flops",synth,0,0,,,,10148.9,25473,lane_scan_area_outline.rst
+lane_f_place,"lane, depth 8, 7971 flops",place,0,0,-11.6,,,11138,28502,lane_scan_area_outline.rst
+lane_f_cts,"lane, depth 8, 7971 flops",cts,0,0,-61.6,,,11952,35844,lane_scan_area_outline.rst
+lane_f_route,"lane, depth 8, 7971 flops",finish,0,0,4.2,0,0,12100,37769,lane_scan_area_outline.rst
