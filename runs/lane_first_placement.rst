@@ -72,8 +72,9 @@ carry. The RTL has 8,443 to 9,083, so four chains need 2,111 to 2,271 each.
 The line buffer (about 2,700 flops), word coder (1,500), drain sequencer
 (1,400), offset table (1,300) and bit packer (1,300) hold most of them.
 Either the lane sheds about 450 flops or it gets a fifth chain, which changes
-``scan_in`` and ``scan_out`` in the Interface and the top's chain plan. Until
-then ``make ci-lane`` fails at its last step.
+``scan_in`` and ``scan_out`` in the Interface and the top's chain plan. The
+Interface has since given the lane six chains, and the outline record that
+follows this one shows ``make ci-lane`` passing with them.
 
 Not run here: the clock tree, routing and the full sign-off. The runs rest on
 RTL that was not yet committed, so their counts will move.
