@@ -128,6 +128,17 @@ $(LANE)/final.def: $(LANE)/finish.inputs
 $(LANE)/final.gds: $(LANE)/final.def
 	python3 scripts/merge_gds.py $(PLATFORM_DIR) $< $@ > $(LANE)/gds.log 2>&1
 
+# ECO round on the finished layout: the lane's edits, then an incremental route
+
+$(LANE)/eco.inputs: $(LANE)/final.def FORCE
+	@$(STAMP) $@ $(LANE)/final.odb $(LANE)/final.spef flow/eco.tcl flow/lane/eco.tcl $(LANE_FLOW)
+
+$(LANE)/5_eco.odb: $(LANE)/eco.inputs
+	@echo "lane ECO, log in $(LANE)/eco.log"
+	$(LANE_PNR_ENV) FLOW_CORNERS="slow fast" ECO_FROM=final \
+	    $(call PNR_RUN,$(LANE)/eco.record.json,flow/eco.tcl) > $(LANE)/eco.log 2>&1
+	scripts/check_withdrawn.sh $(LANE)/5_eco.v
+
 # Abstract for the top: LEF and one Liberty view a corner, each corner in a
 # session of its own, from constraints without the spine's driving cell
 
@@ -174,7 +185,7 @@ $(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl $(LANE_F
 # Targets
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-gds \
-    lane-abstract lane-lec lane-early lane-check ci-lane
+    lane-eco lane-abstract lane-lec lane-early lane-check ci-lane
 
 lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/1_floorplan.odb
@@ -183,6 +194,7 @@ lane-cts: $(LANE)/3_cts.odb
 lane-route: $(LANE)/4_route.odb
 lane-finish: $(LANE)/final.def
 lane-gds: $(LANE)/final.gds
+lane-eco: $(LANE)/5_eco.odb
 lane-abstract: $(LANE)/abstract/lane.lef
 lane-lec: $(LANE)/lec.pass
 lane-early: $(LANE)/early.pass
