@@ -1,9 +1,6 @@
 #!/bin/sh
-# Equivalence of a laid-out netlist with the RTL: gatesyn writes the reference,
-# eqcheck proves the netlist against it with scan held off.
+# Equivalence of a laid-out netlist with the RTL
 #   lec.sh WORK_DIR NETLIST HINTS_DIR
-# Environment: LEC_TOP, LEC_RTL, LEC_LIBS, LEC_PARAMETERS (name value ...),
-# LEC_CLOCKS, LEC_SCAN_ENABLE, LEC_SCAN_OUT, LEC_WALL_S, LEC_THREADS
 set -eu
 
 # eqcheck refuses paths through a link and inputs in its own folder
