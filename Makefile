@@ -1,5 +1,4 @@
-# Page compression engine: synthesis, layout and checks, from committed files
-# into build/. Each stage reruns when the content of its inputs changes.
+# Page compression engine: synthesis, layout and checks
 
 include tools/tools.mk
 
@@ -9,6 +8,9 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD := build
+
+# Each stage depends on a stamp that is rewritten only when the content of its
+# inputs changes, so that a stage reruns on content and not on dates
 STAMP := scripts/stamp.sh
 
 .PHONY: FORCE

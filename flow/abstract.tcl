@@ -1,5 +1,4 @@
-# Abstract of a block for its parent: the LEF once, and the Liberty view of
-# the one corner that this session has loaded
+# Abstract of a block for its parent
 
 source flow/setup.tcl
 
@@ -11,6 +10,8 @@ foreach sdc $::env(FLOW_SDC) {
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock to output and hide hold misses at the top
 file mkdir $results/abstract
 set corner [lindex $corners 0]
 if {$corner eq "slow"} {

@@ -1,5 +1,4 @@
-# Clock tree stage: the block's tree, then setup and hold repair against the
-# propagated clocks at the slow and fast corners
+# Clock tree stage
 
 source flow/setup.tcl
 

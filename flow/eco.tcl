@@ -1,5 +1,4 @@
-# ECO round on a routed database: the block's edits, repair on the extracted
-# parasitics, and an incremental route of what changed
+# ECO round on a finished block
 
 source flow/setup.tcl
 

@@ -1,5 +1,4 @@
-# Finish: the routed database and netlist, extracted parasitics for each
-# corner and the final timing reports
+# Finished layout, netlist and parasitics
 
 source flow/setup.tcl
 

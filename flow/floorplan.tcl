@@ -1,4 +1,4 @@
-# Floorplan stage: outline, macros, keep-outs, taps, pins, power grid, scan flops
+# Floorplan stage
 
 source flow/setup.tcl
 

@@ -1,5 +1,4 @@
-# Power grid: rails along the rows, straps of the block's layers, supply pins
-# on the top strap layer and each macro's supply pins picked up from above
+# Power grid of a block
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,5 +1,4 @@
-# Placement stage: a first placement for scan order, chains stitched by
-# location, then timing-driven placement at the slow corner and repair
+# Placement stage
 
 source flow/setup.tcl
 

@@ -1,4 +1,4 @@
-# Routing stage: global route, repair on its parasitics, detailed route, fill
+# Routing stage
 
 source flow/setup.tcl
 

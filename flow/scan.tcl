@@ -1,5 +1,4 @@
-# Scan insertion by odb: flops become scan flops after the floorplan, and
-# chains are stitched by location after a first global placement.
+# Scan insertion by odb
 
 # The port net of a bit of a bus port, made if synthesis left none
 proc port_net {name} {

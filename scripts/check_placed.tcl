@@ -1,5 +1,4 @@
-# Holds a placed block and its flow settings to the floorplan and scan
-# targets. Reads PLACED_DEF; fails with a list of what misses.
+# Floorplan and scan targets of a placed block (PLACED_DEF)
 
 source flow/setup.tcl
 source flow/scan.tcl

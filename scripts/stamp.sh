@@ -1,6 +1,5 @@
 #!/bin/sh
-# Content stamp of a stage's inputs: rewrites STAMP only when the files or the
-# settings differ from the last run, so make redoes a stage on content alone.
+# Content stamp of a stage's inputs
 #   stamp.sh STAMP FILE... [-- SETTING...]
 set -eu
 

@@ -1,5 +1,4 @@
-# Lane clock tree: one tree under the root clock gate, with the memories hung
-# on the register tree after it is built
+# Lane clock tree
 
 set block [ord::get_db_block]
 

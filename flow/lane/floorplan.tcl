@@ -1,5 +1,4 @@
-# Lane floorplan: buffer macros in one row along the north edge, the free-list
-# macro at the east edge of the logic band, every pin on the south edge
+# Lane floorplan
 
 set block [ord::get_db_block]
 set db [ord::get_db]
