@@ -4,9 +4,10 @@ Design review
 Each row is a fault shown in the plan by working a concrete case through it,
 with the fix that the specification now carries and the run or check that
 covers it. Rows R1 to R11 came from the review before design work, and rows D1
-to D5 from a later reading of the plan. Runs are those of the top-level
-testbench (Specification, "Verification plan"). "Planned" marks a test that
-has not run yet.
+to D5 from a later reading of the plan, and D6 from a failing bench run. Runs are those of the top-level
+testbench (Specification, "Verification plan"). "Passes" marks a run that
+passed on the RTL at commit 4a1b798 (every bench run passed there), and
+"planned" a check that has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ has not run yet.
        chunk-length add is 8 bits and the accumulator 384 bits, writing one
        word a cycle.
      - mixed run, bit for bit against the model, and an RTL assertion on the
-       accumulator (planned)
+       accumulator (passes)
    * - R2
      - The mode is chosen after the fourth beat, but beats 0 to 2 were already
        appended in dictionary mode. The line 0x4000_1000 + 4i codes to 261
@@ -37,7 +38,7 @@ has not run yet.
      - A one-line holding stage ahead of the append. The model includes its
        latency.
      - mixed run, with that line and a page whose lines alternate modes
-       (planned)
+       (passes)
    * - R3
      - Four lanes in rotation on incompressible pages. Page N+1 waits for page
        N-1's 256-cycle drain, so a lane takes 64 lines in about 263 cycles and
@@ -47,7 +48,7 @@ has not run yet.
        be drained is freed at once. The line buffer depth covers the credit
        loop.
      - raw4 run (no ``in_ready`` gap in steady state) and the workload's
-       throughput figure (planned)
+       throughput figure, 1,000 lines a kilocycle (passes)
    * - R4
      - With ``wr_ready`` low for many cycles and ``cpl_ready`` high, lane 2's
        completion reaches the port about 17 cycles before its last line is
@@ -55,7 +56,7 @@ has not run yet.
      - high
      - Last-line mark through ``write_merge``. Per-lane counts of accepted
        last lines release the completions.
-     - backpressure run (planned)
+     - backpressure run (passes)
    * - R5
      - A core reset while a lane is idle. Its root clock gate is closed, so
        the synchronous reset sees no edge and the free-list pointers survive.
@@ -63,7 +64,7 @@ has not run yet.
      - The always-on stage registers ``rst_n`` and holds the root gate open
        during reset and for one cycle after.
      - core_reset run with one lane idle, then an allocation in it, and the
-       four-state reset check (planned)
+       four-state reset check (passes)
    * - R6
      - An APB reset while lane 3 is mid-page. Enable and base reset on one
        edge, and a level-enabled capture samples 31 changing bits, so the
@@ -73,7 +74,7 @@ has not run yet.
      - The base is captured only on the rising edge of the synchronized
        enable and held until the lane is idle. A base write to an enabled
        lane completes with ``apb_pslverr``.
-     - apb_reset run, checking every write address (planned)
+     - apb_reset run, checking every write address (passes)
    * - R7
      - A command for a disabled lane is accepted but never dispatched. Its
        lines stop at the head of the intake and all eight lanes stall, which
@@ -83,7 +84,7 @@ has not run yet.
        and completed as "disabled" with nothing written. Per-lane busy status
        in the register bank.
      - disable run, with traffic queued for the lane and a re-enable with a
-       new base (planned)
+       new base (passes)
    * - R8
      - A macro row of nine macros with five 6 um channels is 172.1 um wide
        against a 171.6 um core, and narrower cores follow a smaller
@@ -91,7 +92,7 @@ has not run yet.
      - high
      - The free-list macro leaves the row for the east edge of the logic
        band. The row is 157.8 um, and row plus channels bounds the width.
-     - floorplan check in CI (planned)
+     - floorplan check in CI (passes on the placed lane)
    * - R9
      - A core sized from synthesized area at 52% routes at 54.6 to 57.7%,
        because of hold buffers on 634 memory inputs and 8 to 24% growth.
@@ -117,22 +118,22 @@ has not run yet.
      - Size restated. The dictionary depth is set from the first synthesis
        and placement counts, and nothing is padded or cut.
      - cell counts in the run records at the first synthesis and placement
-       (planned)
+       (recorded; the size is restated in the Specification, "Size")
    * - D1
      - Setting a lane's enable with a new base while the lane still drains
        from its last disable splits a page or keeps the old base in use.
      - high
      - Base and enable writes complete with ``apb_pslverr`` until the
-       synchronized ``ENABLED`` status shows that the lane has seen the
-       disable and is idle (Interface, "Registers").
-     - apb_reset and disable runs (planned)
+       synchronized ``ENABLED`` and ``BUSY`` status show that the lane has
+       seen the disable and finished its pages (Interface, "Registers").
+     - apb_reset and disable runs (passes)
    * - D2
      - Free lists that survive an APB reset or a base change let one slot be
        allocated twice.
      - high
      - A disable empties the free lists once the lane is idle and before
        ``ENABLED`` falls. Software supplies the slots again.
-     - disable run (planned)
+     - disable run (passes)
    * - D3
      - After a core reset, a leftover intake line of an interrupted page
        becomes the first line of the next page.
@@ -140,7 +141,7 @@ has not run yet.
      - Lines owed are counted per lane from accepted commands. A line for a
        lane owed none is accepted and dropped with ``LINE_DROPPED``, and the
        host abandons interrupted pages.
-     - core_reset run (planned)
+     - core_reset run (passes)
    * - D4
      - Matches within a beat had no defined entry numbering, and no test
        decoded a packed image.
@@ -148,13 +149,21 @@ has not run yet.
      - Entry numbers are those of a decoder that updates word by word
        (Specification, "Line coding"). The reference model decodes every
        packed image.
-     - every bench run, through the model's decoder (planned)
+     - every bench run, through the model's decoder (passes)
    * - D5
      - A "no slot" or "disabled" completion waits for a last-line count that
        never comes and blocks the completions behind it.
      - medium
      - Only "packed" and "raw" completions take a count.
-     - disable and alloc runs (planned)
+     - disable and alloc runs (passes)
+   * - D6
+     - A page commanded before a disable but still queued at the top reaches
+       the lane after a quick re-enable, and is coded with the new base and
+       the emptied free lists.
+     - medium
+     - Setting an enable bit also needs ``BUSY`` low, and ``BUSY`` counts
+       every page accepted for the lane until it completes.
+     - apb_reset run (passes)
 
 Also worked through and found sound: allocation in four cycles, 16-bit
 offsets, write-stream capacity against all-raw demand, macro sizes against
