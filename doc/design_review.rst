@@ -3,9 +3,9 @@ Design review
 
 Each row is a fault shown in the plan by working a concrete case through it,
 with the fix that the specification now carries and the run or check that
-covers it. Rows R1 to R11 came from the review before design work, and rows D1
-to D5 from a later reading of the plan, and D6 from a failing bench run. Runs are those of the top-level
-testbench (Specification, "Verification plan"). "Passes" marks a run that
+covers it. Rows R1 to R11 came from the review before design work, rows D1
+to D5 from a later reading of the plan, and D6 from a failing bench run. Runs
+are those of the top-level testbench (Specification, "Verification plan"). "Passes" marks a run that
 passed on the RTL at commit 4a1b798 (every bench run passed there), and
 "planned" a check that has not run yet.
 
