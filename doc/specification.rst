@@ -601,15 +601,38 @@ The depth is set as follows:
    choose the depth that brings it nearest 212,000.
 4. If it is still off with the depth at a bound, restate the planned size.
 
-With the estimates above, a depth of 8 saves about 2,800 cells a lane and
-brings the engine to about 236,000. That is still 11% over, so we expect to
-restate the size, but the first counts decide. Nothing is padded and no
-function is cut to reach a count. The packed size depends on the depth, so
-the reference model takes the same depth as the RTL.
+The first counts (run records "Lane: first synthesis and placement", "Lane:
+outline from the scan netlist" and "Engine: first synthesis and placement")
+came out well above these estimates:
+
+=================================  ==========  ==========  ==========
+count                              depth 8     depth 16    depth 32
+=================================  ==========  ==========  ==========
+lane after synthesis               25,473      28,510      34,851
+lane after placement               28,502      31,581
+top after synthesis (lanes boxed)  56,700
+top after placement                81,810
+engine after placement             309,826     334,458
+=================================  ==========  ==========  ==========
+
+The lane has about 8,000 flops rather than 5,400 (the line buffer with its pin
+register holds 2,560, the offset table 1,024), and every ASAP7 flop has only
+an inverted output, so synthesis puts an inverter behind most flops: about
+4,800 in a lane and 17,500 in the top. The top's 18,400 flops are mostly the
+write stations (two 553-bit entries for each lane) and the 512-bit intake
+broadcast, and placement adds about 25,000 repair buffers on its long legs.
+
+A depth of 8 brings the engine nearest 212,000, so ``DICTIONARY_DEPTH`` is 8,
+at the lower bound. The engine still places about 310,000 cells, 46% over
+plan, so the planned size is restated as about 310,000 placed cells (28,500 a
+lane and 82,000 in the top). Nothing is padded and no function is cut to
+reach a count. The packed size depends on the depth, so the reference model
+takes the same depth as the RTL.
 
 The sign-off limits plan 50,000 cells for the lane and 24,000 for the top, and
-fail a synthesized netlist above 1.5 times that. No depth from 8 to 32 comes
-near either bound.
+fail a synthesized netlist above 1.5 times that. The lane is well inside its
+bound. The top's 56,700 cells are over its bound of 36,000, which stands as an
+open item.
 
 Timing budgets at the boundaries
 --------------------------------
