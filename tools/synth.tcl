@@ -17,7 +17,14 @@ set parameters {}
 foreach {name value} $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $name=$value
 }
-read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
+# Hardened blocks named in SYNTH_BLACKBOX keep their ports and lose their body
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach box $::env(SYNTH_BLACKBOX) {
+        lappend boxes -blackbox $box
+    }
+}
+read_rtl -top $top {*}$parameters {*}$boxes {*}$::env(SYNTH_RTL)
 set_reset_inputs $::env(SYNTH_RESET)
 
 # Registers as written, with their own polarity, so that the RTL check and
