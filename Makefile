@@ -141,21 +141,30 @@ $(LANE)/5_eco.odb: $(LANE)/eco.inputs
 	    $(call PNR_RUN,$(LANE)/eco.record.json,flow/eco.tcl) > $(LANE)/eco.log 2>&1
 	scripts/check_withdrawn.sh $(LANE)/5_eco.v
 
-# Abstract for the top: LEF and one Liberty view a corner, each corner in a
-# session of its own, from constraints without the spine's driving cell
+# Views for the top, from the routed lane: parasitics, LEF and one Liberty
+# view a corner, each corner in a session of its own, from constraints
+# without the spine's driving cell. The LEF is obstructed on every signal
+# layer but at the pins.
 
-$(LANE)/abstract.inputs: $(LANE)/2_place.odb FORCE
-	@$(STAMP) $@ $(LANE)/2_place.odb flow/abstract.tcl $(LANE_FLOW)
+LANE_VIEWS := $(LANE)/abstract
+LANE_VIEW_CORNERS := slow typical fast
+LANE_OBSTRUCTED := M1 M2 M3 M4 M5 M6
+
+$(LANE)/abstract.inputs: $(LANE)/final.def FORCE
+	@$(STAMP) $@ $(LANE)/final.odb flow/abstract.tcl scripts/obstruct_lef.py $(LANE_FLOW) \
+	    -- "$(LANE_VIEW_CORNERS)" "$(LANE_OBSTRUCTED)"
 
 $(LANE)/abstract.sdc: constraints/lane_func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(LANE)/abstract/lane.lef: $(LANE)/abstract.inputs $(LANE)/abstract.sdc
-	@echo "lane abstract, logs in $(LANE)/abstract_*.log"
-	for corner in slow typical fast; do \
-	    $(LANE_PNR_ENV) FLOW_CORNERS=$$corner FLOW_SDC=$(LANE)/abstract.sdc ABSTRACT_FROM=2_place \
+$(LANE_VIEWS)/lane.lef: $(LANE)/abstract.inputs $(LANE)/abstract.sdc
+	@echo "lane views, logs in $(LANE)/abstract_*.log"
+	for corner in $(LANE_VIEW_CORNERS); do \
+	    $(LANE_PNR_ENV) FLOW_CORNERS=$$corner FLOW_SDC=$(LANE)/abstract.sdc \
 	        $(call PNR_SCRIPT,flow/abstract.tcl) > $(LANE)/abstract_$$corner.log 2>&1; \
 	done
+	python3 scripts/obstruct_lef.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(LANE_VIEWS)/lane.occupied.lef $@ $(LANE_OBSTRUCTED)
 
 # Checks of the placed lane
 
@@ -184,6 +193,10 @@ $(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl $(LANE_F
 	    $(call PNR_SCRIPT,scripts/check_placed.tcl) > $(LANE)/check_placed.log 2>&1
 	touch $@
 
+# Engine top, which reads the lane's views
+
+include flow/engine/engine.mk
+
 # Targets
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-gds \
@@ -197,7 +210,7 @@ lane-route: $(LANE)/4_route.odb
 lane-finish: $(LANE)/final.def
 lane-gds: $(LANE)/final.gds
 lane-eco: $(LANE)/5_eco.odb
-lane-abstract: $(LANE)/abstract/lane.lef
+lane-abstract: $(LANE_VIEWS)/lane.lef
 lane-lec: $(LANE)/lec.pass
 lane-early: $(LANE)/early.pass
 lane-check: $(LANE)/check_placed.pass
