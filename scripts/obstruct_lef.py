@@ -4,10 +4,9 @@
     obstruct_lef.py TECH_LEF IN_LEF OUT_LEF LAYER...
 
 Each named layer is obstructed over the whole outline. A pin on that layer
-keeps a window one track pitch wider than the pin on every side, and a window
-that reaches the outline runs out to it, so that the parent's wires can come
-in on the pin's own layer from outside and no wire of the parent fits beside
-the pin.
+keeps a window two track pitches wider than the pin on every side, and a
+window that reaches the outline runs out to it, so that the parent's wires can
+come in on the pin's own layer from outside.
 """
 import re
 import sys
@@ -67,7 +66,9 @@ def main():
 
     obstructions = {}
     for layer in layers:
-        margin = round(pitches[layer] * DBU)
+        # The router holds an obstruction to the wide-metal spacing, which on
+        # M5 is three times the plain one, so one pitch is not enough
+        margin = round(2 * pitches[layer] * DBU)
         windows = db.Region()
         for box in pins[layer]:
             window = box.enlarged(margin, margin)
