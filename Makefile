@@ -130,6 +130,26 @@ $(LANE)/final.def: $(LANE)/finish.inputs
 $(LANE)/final.gds: $(LANE)/final.def
 	python3 scripts/merge_gds.py $(PLATFORM_DIR) $< $@ > $(LANE)/gds.log 2>&1
 
+# Timing reports of the placed, clock-tree and finished stages, one corner a
+# session; each fails on the router's own timing checks at that corner
+
+LANE_REPORT_STAGES := 2_place 3_cts final
+LANE_REPORT_CORNERS := slow fast
+LANE_REPORTS := $(foreach stage,$(LANE_REPORT_STAGES),$(foreach corner,$(LANE_REPORT_CORNERS), \
+    $(LANE)/reports/$(stage)_$(corner).done))
+
+$(LANE)/reports/2_place_%.done: $(LANE)/2_place.odb flow/report.tcl
+$(LANE)/reports/3_cts_%.done: $(LANE)/3_cts.odb flow/report.tcl
+$(LANE)/reports/final_%.done: $(LANE)/final.def flow/report.tcl
+
+$(LANE_REPORTS):
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LANE_PNR_ENV) FLOW_CORNERS=$(lastword $(subst _, ,$(basename $(@F)))) \
+	    REPORT_STAGE=$(patsubst %_$(lastword $(subst _, ,$(basename $(@F)))),%,$(basename $(@F))) \
+	    $(call PNR_RUN,$(basename $@).record.json,flow/report.tcl) > $(basename $@).log 2>&1
+	touch $@
+
 # ECO round on the finished layout: the lane's edits, then an incremental route
 
 $(LANE)/eco.inputs: $(LANE)/final.def FORCE
@@ -200,7 +220,7 @@ include flow/engine/engine.mk
 # Targets
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-gds \
-    lane-eco lane-abstract lane-lec lane-early lane-check ci-lane
+    lane-eco lane-abstract lane-lec lane-early lane-check lane-reports ci-lane
 
 lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/1_floorplan.odb
@@ -211,6 +231,7 @@ lane-finish: $(LANE)/final.def
 lane-gds: $(LANE)/final.gds
 lane-eco: $(LANE)/5_eco.odb
 lane-abstract: $(LANE_VIEWS)/lane.lef
+lane-reports: $(LANE_REPORTS)
 lane-lec: $(LANE)/lec.pass
 lane-early: $(LANE)/early.pass
 lane-check: $(LANE)/check_placed.pass
