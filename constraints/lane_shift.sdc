@@ -5,7 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# held high: the chains shift on every edge, and every clock gate is open
+# Shift mode is scan_en at 1, so it is held there by case analysis instead of
+# being timed as an input: the chains shift on every edge, and every clock
+# gate is open
 set_case_analysis 1 [get_ports scan_en]
 
 # Spine drivers and loads
