@@ -60,11 +60,14 @@ set synchronizer_pattern {*first_stage*}
 set place_density 0.62
 
 # Clock tree: LVT buffers, 40 ps of skew inside the lane, 6 ps of hold kept
-# in hand for the timing across the lane edge
+# in hand for the timing across the lane edge, and inferred gates sized to
+# drive their registers without a leaf buffer
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_target 40
 set hold_margin 6
+set inferred_gate ICGx1_ASAP7_75t_L
+set leaf_gate ICGx3_ASAP7_75t_L
 
 # Routing: M2 and M3 give up more of their tracks to the cells' pins
 set route_adjustments {M2 0.5 M3 0.3 M4-M6 0.15}
