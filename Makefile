@@ -217,6 +217,73 @@ $(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl $(LANE_F
 
 include flow/engine/engine.mk
 
+# Own checks of the finished lane, each printing its figure. A check fails its
+# make target; lane-own-checks runs them all and fails on any whose key is not
+# in signoff/pending.
+
+LANE_CLOCK_INSERTION_PS := 290
+LANE_CLOCK_SKEW_PS := 40
+LANE_UTILIZATION_PCT := 52
+LANE_SLVT_PCT := 25
+
+$(LANE)/checks/clock_%.pass: $(LANE)/final.def scripts/lane_clock.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LANE_PNR_ENV) FLOW_CORNERS=$* CLOCK_INSERTION_LIMIT=$(LANE_CLOCK_INSERTION_PS) \
+	    CLOCK_SKEW_LIMIT=$(LANE_CLOCK_SKEW_PS) $(call PNR_SCRIPT,scripts/lane_clock.tcl) \
+	    > $(@D)/clock_$*.log 2>&1 || { grep -h "^clock\|FIGURE\|Error" $(@D)/clock_$*.log; exit 1; }
+	grep -h "^clock\|FIGURE" $(@D)/clock_$*.log
+	touch $@
+
+$(LANE)/checks/utilization.pass: $(LANE)/final.def scripts/lane_utilization.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LANE_PNR_ENV) FLOW_CORNERS=slow UTILIZATION_TARGET=$(LANE_UTILIZATION_PCT) \
+	    $(call PNR_SCRIPT,scripts/lane_utilization.tcl) > $(@D)/utilization.log 2>&1 \
+	    || { grep -h "^utilization\|FIGURE\|Error" $(@D)/utilization.log; exit 1; }
+	grep -h "^utilization\|FIGURE" $(@D)/utilization.log
+	touch $@
+
+$(LANE)/checks/slvt.pass: $(LANE)/final.def scripts/slvt_share.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/slvt_share.py $(LANE)/final.v $(LANE_SLVT_PCT) lane_slvt
+	touch $@
+
+$(LANE)/checks/withdrawn.pass: $(LANE)/final.def scripts/check_withdrawn.sh
+	@mkdir -p $(@D)
+	rm -f $@
+	scripts/check_withdrawn.sh $(LANE)/final.v
+	touch $@
+
+LANE_CHECKS := lane_clock_slow_ps:clock_slow lane_clock_fast_ps:clock_fast \
+    lane_utilization_pct:utilization lane_slvt_pct:slvt lane_withdrawn:withdrawn
+
+.PHONY: lane-own-checks
+lane-own-checks:
+	@open=""; failed=""; \
+	for check in $(LANE_CHECKS); do \
+	    key=$${check%%:*}; target=$(LANE)/checks/$${check#*:}.pass; \
+	    if $(MAKE) --no-print-directory $$target; then continue; fi; \
+	    if grep -q "^$$key[[:space:]]" signoff/pending; then open="$$open $$key"; else failed="$$failed $$key"; fi; \
+	done; \
+	echo "lane own checks: failed:$${failed:- none}; open in signoff/pending:$${open:- none}"; \
+	test -z "$$failed"
+
+# Sign-off of the whole lane from a clean checkout: layout, views, picture,
+# the sign-off command and the own checks. Only one whole sign-off may run at
+# a time on this machine, so it takes four jobs.
+
+$(LANE)/lane.png: $(LANE)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$@ \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LANE)/picture.log 2>&1
+
+.PHONY: signoff-lane
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png
+	signoff run signoff/lane.toml -j 4 > $(LANE)/signoff.log 2>&1 || { tail -n 40 $(LANE)/signoff.log; exit 1; }
+	tail -n 3 $(LANE)/signoff.log
+	$(MAKE) lane-own-checks
+
 # Targets
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-gds \
