@@ -727,6 +727,18 @@ module engine_tb;
     return model_rows[0][31:0] != 32'hFFFFFFFF;
   endfunction
 
+  // Exact counter read with the intake held still
+  task automatic read_lines_in(string what);
+    @(negedge clk);
+    intake_pause = 1;
+    while (in_valid)
+      @(negedge clk);
+    wait_cycles(8);
+    apb_expect(LINES_IN, 32'(lines_in_count), what);
+    @(negedge clk);
+    intake_pause = 0;
+  endtask
+
   // End of a run
   task automatic check_registers();
     logic [31:0] value;
@@ -874,6 +886,7 @@ module engine_tb;
       if (allocation_from(worst) > model_allocation)
         fail($sformatf("allocation latency %0d cycles, the model's is %0d", allocation_from(worst), model_allocation));
     end
+
     check_registers();
   endtask
 
@@ -890,6 +903,7 @@ module engine_tb;
     wait_resolved(1, 100000);
     write_mode = 0;
     completion_mode = 0;
+
     check_registers();
   endtask
 
@@ -916,20 +930,31 @@ module engine_tb;
     held_free = first_free(1);
     @(negedge clk);
     rst_n = 0;
-    @(negedge clk);
-    intake_pause = 1;
-    command_pause = 1;
-    free_pause = 1;
-    wait_cycles(RESET_ENTRY_CYCLES);
-    drop_pages = 1;
-    drop_epoch = 8'd1;
-    stray_request = 1;
-    command_replace = held_page;
-    free_replace = held_free;
-    lines_in_count = 0;
-    commands_count = 0;
-    @(negedge clk);
-    drop_pages = 0;
+    fork
+      // A counter read set up as the reset arrives: its request reaches a core already in reset
+      begin
+        apb_access(0, COMMANDS, '0, value, error);
+        if (error !== 1 || value !== 0)
+          fail($sformatf("counter read as the core enters reset: apb_pslverr %b data %h, want 1 and 0",
+                         error, value));
+      end
+      begin
+        @(negedge clk);
+        intake_pause = 1;
+        command_pause = 1;
+        free_pause = 1;
+        wait_cycles(RESET_ENTRY_CYCLES);
+        drop_pages = 1;
+        drop_epoch = 8'd1;
+        stray_request = 1;
+        command_replace = held_page;
+        free_replace = held_free;
+        lines_in_count = 0;
+        commands_count = 0;
+        @(negedge clk);
+        drop_pages = 0;
+      end
+    join
 
     // Status and a counter read while the core is held
     repeat (3) @(posedge pclk);
@@ -974,6 +999,10 @@ module engine_tb;
     push_pages(0);
     wait_lines(700);
 
+    // One counter read before the bank's reset leaves the core's answer toggle opposite to
+    // the request toggle that the reset clears
+    read_lines_in("LINES_IN before APB reset");
+
     // Register bank reset in mid-traffic
     @(posedge pclk);
     presetn <= 0;
@@ -1005,6 +1034,7 @@ module engine_tb;
     apb_psel <= 0;
     apb_penable <= 0;
     apb_expect(LANE_BASE + 12'd12, 32'h0, "LANE_BASE 3 after APB reset");
+    read_lines_in("LINES_IN after APB reset");
 
     wait_enabled(8'hFF, 8'h00);
     wait_resolved(0, 100000);
