@@ -534,6 +534,18 @@ def run_allocation(store, maker):
     run.free(1, 0, 6, 7, pool.take(7))
     for lines in (zero, zero, maker.random_page()):
         run.page(1, 0, 6, lines)
+
+    # A raw page with no slot on every enabled lane, then slots and a run of pages
+    # on each, so that each lane's buffers are taken again after a no-slot page
+    incompressible = list(maker.random_pool[0])
+    for lane in range(7):
+        run.page(2, 0, lane, incompressible)
+    queues = {lane: [zero, incompressible, mixed, zero] for lane in range(7)}
+    for lane, lines in round_robin(queues):
+        run.page(3, 0, lane, lines)
+    needs = needs_of(run, range(7), step=3)
+    for lane in range(7):
+        supply_for(run, 3, 0, lane, SlotPool(0x400), needs[lane])
     return run
 
 

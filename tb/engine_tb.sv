@@ -727,6 +727,24 @@ module engine_tb;
     return model_rows[0][31:0] != 32'hFFFFFFFF;
   endfunction
 
+  // One line for each lane while no lane is owed any: each must be dropped and flagged
+  task automatic send_stray_lines();
+    @(negedge clk);
+    intake_pause = 1;
+    while (in_valid)
+      @(negedge clk);
+    for (int lane = 0; lane < 8; lane++) begin
+      offered_stray = 1;
+      in_valid <= 1;
+      in_data <= page_lines[lane];
+      in_lane <= 3'(lane);
+      while (offered_stray)
+        @(negedge clk);
+      expected_error[16 + lane] = 1;
+    end
+    intake_pause = 0;
+  endtask
+
   // Exact counter read with the intake held still
   task automatic read_lines_in(string what);
     @(negedge clk);
@@ -887,6 +905,14 @@ module engine_tb;
         fail($sformatf("allocation latency %0d cycles, the model's is %0d", allocation_from(worst), model_allocation));
     end
 
+    // No slot on every enabled lane, then slots and more pages on each
+    push_pages(2);
+    wait_resolved(2, 20000);
+    send_frees(3);
+    push_pages(3);
+    wait_resolved(3, 100000);
+
+    send_stray_lines();
     check_registers();
   endtask
 
