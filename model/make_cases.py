@@ -236,6 +236,37 @@ def upper16_page(maker):
     return lines
 
 
+def dictionary_reach_page():
+    """Upper-16, upper-24 and full matches of every word position of the beat ahead and of the same beat."""
+    rng = random.Random(91)
+    upper = iter(range(0x1001, 0x2000))
+    kinds = ("upper16", "upper24", "full")
+
+    def fresh():
+        return next(upper) << 16 | rng.getrandbits(16) | 1
+
+    def match(word, kind):
+        if kind == "full":
+            return word
+        return word ^ (0x5A if kind == "upper24" else 0x5A00)
+
+    # None is a new word, a number the word of this beat that it matches
+    own_layouts = ((None, 0, None, 2), (None, None, 0, 1), (None, None, 1, None),
+                   (None, None, None, 2), (None, None, None, 0), (None, None, None, 1))
+    lines = []
+    for line in range(64):
+        kind = kinds[line % 3]
+        shift = (line // 3) % 4
+        first = [fresh() for _ in range(4)]
+        second = [match(first[(j + shift) % 4], kind) for j in range(4)]
+        third = []
+        for source in own_layouts[line % 6]:
+            third.append(fresh() if source is None else match(third[source], kind))
+        fourth = [match(third[(j + shift + 1) % 4], kind) for j in range(4)]
+        lines.append(model.words_line(first + second + third + fourth))
+    return lines
+
+
 # Run description
 
 class PageStore:
@@ -491,6 +522,18 @@ def run_mixed(store, maker):
     needs = needs_of(run, lanes)
     for lane in lanes:
         supply_for(run, 0, 0, lane, SlotPool(0x300), needs[lane])
+
+    # The match page on every lane, each with its own dictionary search
+    reach = dictionary_reach_page()
+    page = model.PackedPage(reach, store.depth)
+    assert all(code.mode == model.MODE_DICTIONARY for code in page.codes)
+    for lane in range(4, 8):
+        run.program(1, lane, LANE_BASES[lane])
+    for lane in range(8):
+        run.page(1, 0, lane, reach)
+    needs = needs_of(run, range(8), step=1)
+    for lane in range(8):
+        supply_for(run, 1, 0, lane, SlotPool(0x380), needs[lane])
     return run
 
 
@@ -563,6 +606,15 @@ def run_backpressure(store, maker):
     needs = needs_of(run, range(8))
     for lane in range(8):
         supply_for(run, 0, 0, lane, SlotPool(0x500), needs[lane])
+
+    # Raw pages that fill every buffer of every lane while the write stream is stopped
+    for lane in range(8):
+        pool = SlotPool(0x1000)
+        for _ in range(6):
+            run.free(2, 0, lane, 7, pool.take(7))
+    queues = {lane: [list(maker.random_pool[k]) for k in range(6)] for lane in range(8)}
+    for lane, lines in round_robin(queues):
+        run.page(2, 0, lane, lines)
     return run
 
 

@@ -860,6 +860,12 @@ module engine_tb;
     push_pages(0);
     wait_resolved(0, 100000);
     write_mode = 0;
+
+    // Every lane codes the page of matches against each word of the beat ahead
+    program_step(1);
+    send_frees(1);
+    push_pages(1);
+    wait_resolved(1, 100000);
     check_registers();
   endtask
 
@@ -930,7 +936,30 @@ module engine_tb;
     write_mode = 0;
     completion_mode = 0;
 
+    // Raw pages behind a stopped write stream, until the intake has stood still for a
+    // while because the lanes hold all their buffers; the drains then free them one by one
+    // while the queued pages take them again
+    send_frees(2);
+    @(negedge clk);
+    write_mode = 3;
+    push_pages(2);
+    wait_intake_stopped(300, 20000);
+    write_mode = 0;
+    wait_resolved(2, 100000);
     check_registers();
+  endtask
+
+  task automatic wait_intake_stopped(int quiet, int limit);
+    longint seen;
+    int still;
+    seen = lines_in_count;
+    still = 0;
+    for (int waited = 0; waited < limit && still < quiet; waited++) begin
+      @(negedge clk);
+      still = lines_in_count == seen ? still + 1 : 0;
+      seen = lines_in_count;
+    end
+    $display("intake stood still at %0d lines", lines_in_count);
   endtask
 
   task automatic check_first_transfer(string what, longint taken);

@@ -37,6 +37,7 @@ def main():
     period = design["clocks"][0]["period_ns"]
 
     if not arguments.no_build:
+        os.makedirs(build, exist_ok=True)
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-O2", "-j", str(arguments.jobs), "--top-module", bench["top"],
                    "--Mdir", build, "-o", "V" + bench["top"]] + models + files
