@@ -37,6 +37,7 @@ if {[info exists ::clock_tree_built]} {
 puts "report: $stage at the $corner corner"
 report_wns -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 

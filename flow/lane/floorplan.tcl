@@ -13,10 +13,15 @@ set row_height [$site getHeight]
 
 # Outline
 #
-# The core holds the cells of the scan netlist grown by 15% for repair and
-# scan hold buffers, 190 um2 of hold buffers on the memory inputs, and the
-# macros, at 52%.
-set core_area [expr {($area_growth * $cell_area + $area_allowance + $macro_area) / $target_utilization}]
+# Once a routed pass has measured the lane, the core holds that routed area
+# at 52%. Before it, the core holds the cells of the scan netlist grown by 15%
+# for repair and scan hold buffers, 190 um2 of hold buffers on the memory
+# inputs, and the macros, at 52%.
+if {[info exists routed_area]} {
+    set core_area [expr {$routed_area / $target_utilization}]
+} else {
+    set core_area [expr {($area_growth * $cell_area + $area_allowance + $macro_area) / $target_utilization}]
+}
 set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) * $dbu / $row_height))}]
 set margin [expr {round($core_margin * $dbu)}]
 

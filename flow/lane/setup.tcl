@@ -20,6 +20,10 @@ set aspect_ratio 1.6
 set target_utilization 0.52
 set area_growth 1.15
 set area_allowance 190.0
+
+# Routed area of run h (cells, taps and macros, no fill), which sets the
+# outline from RTL freeze on
+set routed_area 11560.9
 set core_margin 1.08
 set pin_channel 6.0
 set macro_halo 2.0
