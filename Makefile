@@ -138,17 +138,22 @@ LANE_REPORT_CORNERS := slow fast
 LANE_REPORTS := $(foreach stage,$(LANE_REPORT_STAGES),$(foreach corner,$(LANE_REPORT_CORNERS), \
     $(LANE)/reports/$(stage)_$(corner).done))
 
-$(LANE)/reports/2_place_%.done: $(LANE)/2_place.odb flow/report.tcl
-$(LANE)/reports/3_cts_%.done: $(LANE)/3_cts.odb flow/report.tcl
-$(LANE)/reports/final_%.done: $(LANE)/final.def flow/report.tcl
+define lane_report
+@mkdir -p $(@D)
+rm -f $@
+$(LANE_PNR_ENV) FLOW_CORNERS=$* REPORT_STAGE=$(patsubst %_$*.done,%,$(@F)) \
+    $(call PNR_RUN,$(basename $@).record.json,flow/report.tcl) > $(basename $@).log 2>&1
+touch $@
+endef
 
-$(LANE_REPORTS):
-	@mkdir -p $(@D)
-	rm -f $@
-	$(LANE_PNR_ENV) FLOW_CORNERS=$(lastword $(subst _, ,$(basename $(@F)))) \
-	    REPORT_STAGE=$(patsubst %_$(lastword $(subst _, ,$(basename $(@F)))),%,$(basename $(@F))) \
-	    $(call PNR_RUN,$(basename $@).record.json,flow/report.tcl) > $(basename $@).log 2>&1
-	touch $@
+$(LANE)/reports/2_place_%.done: $(LANE)/2_place.odb flow/report.tcl
+	$(lane_report)
+
+$(LANE)/reports/3_cts_%.done: $(LANE)/3_cts.odb flow/report.tcl
+	$(lane_report)
+
+$(LANE)/reports/final_%.done: $(LANE)/final.def flow/report.tcl
+	$(lane_report)
 
 # ECO round on the finished layout: the lane's edits, then an incremental route
 
