@@ -19,12 +19,21 @@ def main():
                         + sorted(glob.glob(os.path.join(platform, "lef", "fakeram*.lef")))]
     config.macro_layout_files = [os.path.abspath(path) for path in
                                  sorted(glob.glob(os.path.join(platform, "gds", "*.gds")))]
-    # Cells with a GDS take it; the memories, which the kit ships as LEF
-    # alone, keep their abstract
-    config.macro_resolution_mode = 1
-
+    # Cells take their FOREIGN layout from the kit's GDS. The memories, which
+    # the kit ships as LEF alone, come out empty and take their LEF abstract
+    # from a second read that draws every cell from LEF.
+    config.macro_resolution_mode = 0
     layout = db.Layout()
     layout.read(def_file, options)
+
+    config.macro_resolution_mode = 1
+    abstracts = db.Layout()
+    abstracts.read(def_file, options)
+    for index in layout.top_cell().each_child_cell():
+        cell = layout.cell(index)
+        if cell.is_empty() and abstracts.has_cell(cell.name):
+            cell.copy_shapes(abstracts.cell(cell.name))
+
     top = layout.top_cell()
     empty = [layout.cell(index).name for index in top.each_child_cell()
              if layout.cell(index).is_empty()]
