@@ -1,15 +1,16 @@
-# Engine clock trees: an H-tree on clk from the spine centre to four column
-# taps, the tree builder under each tap's spine registers, and a small tree of
-# its own on pclk
+# Engine clock trees: an H-tree on clk from the spine to four column taps,
+# trees under the clock gates and the taps' spine buffers, and a small tree
+# on pclk
 
 set block [ord::get_db_block]
 
-# One buffer of the H-tree, placed and kept as built
-proc tree_buffer {name x y input} {
+# One cell of the H-tree or of a delay chain, placed by hand and kept as
+# built; legalization only nudges it
+proc tree_buffer {name master x y input} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trunk_buffer] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus FIRM
+    $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
@@ -17,8 +18,58 @@ proc tree_buffer {name x y input} {
     return $output
 }
 
-# Geometry from the placed lanes: the spine's centre line and each column's
-# centre, with column c holding lanes c and c + 4
+# Register clock pins under a net, through buffers and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|ICG|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks [$inst getName]/CLK
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# A one-dimensional Liberty table at x, linear between its points
+proc table_value {index values x} {
+    if {$x <= [lindex $index 0]} {
+        return [lindex $values 0]
+    }
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        set x1 [lindex $index $i]
+        if {$x <= $x1 || $i == [llength $index] - 1} {
+            set x0 [lindex $index [expr {$i - 1}]]
+            set y0 [lindex $values [expr {$i - 1}]]
+            set y1 [lindex $values $i]
+            return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+        }
+    }
+}
+
+# Geometry from the placed lanes: the spine's edges and each column's centre,
+# with column c holding lanes c and c + 4
 set columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $lane_master} {
@@ -35,6 +86,7 @@ foreach inst [$block getInsts] {
 }
 set spine_centre [expr {($spine_top + $spine_bottom) / 2}]
 set tree_centre [expr {([dict get $columns 1] + [dict get $columns 2]) / 2}]
+set pitch [expr {[dict get $columns 2] - [dict get $columns 1]}]
 
 # Sinks of clk, before the tree
 set clock_net [[$block findBTerm clk] getNet]
@@ -43,34 +95,55 @@ set sinks [lmap iterm [$clock_net getITerms] {
     set iterm
 }]
 
-# H-tree: the trunk from the pin runs north between lanes 5 and 6 to the
-# centre buffer, which drives a repeater and then a branch buffer to the west
-# and to the east, each of which drives two column taps. A tap drives its two
-# lanes' clock pins itself, and its spine registers through a buffer of their
-# own, under which the tree builder works.
-set trunk [tree_buffer clock_tree_centre $tree_centre $spine_centre $clock_net]
-set pitch [expr {[dict get $columns 2] - [dict get $columns 1]}]
+# H-tree
+#
+# The trunk buffer stands on the spine's south edge, right above the channel
+# that the wire from the pin runs up, rather than at the spine centre: the
+# port's weak driver then sees 40 um less wire. From there a repeater and a
+# branch buffer run west and east, and each branch buffer drives two column
+# taps 94 um away. The repeater sits 0.4 of a column pitch out, where the
+# legs before and after it are about equally long, since the first one also
+# climbs to the spine centre. A tap drives its two lanes' clock pins itself,
+# and its column's spine registers through a buffer of its own.
+set entry_y [expr {$spine_bottom + 1.5 * [$block getDbUnitsPerMicron]}]
+set trunk [tree_buffer clock_tree_centre $clock_trunk_buffer $tree_centre $entry_y $clock_net]
 set branches {}
 foreach side {west east} sign {-1 1} {
-    set repeated [tree_buffer clock_tree_${side}_repeater [expr {$tree_centre + $sign * $pitch / 2}] $spine_centre $trunk]
-    dict set branches $side [tree_buffer clock_tree_$side [expr {$tree_centre + $sign * $pitch}] $spine_centre $repeated]
+    set repeated [tree_buffer clock_tree_${side}_repeater $clock_trunk_buffer \
+        [expr {$tree_centre + $sign * 0.4 * $pitch}] $spine_centre $trunk]
+    dict set branches $side [tree_buffer clock_tree_$side $clock_trunk_buffer \
+        [expr {$tree_centre + $sign * $pitch}] $spine_centre $repeated]
 }
 set taps {}
 set spine_taps {}
+set lane_clock_pins {}
 dict for {column x} $columns {
     set side [expr {$column < 2 ? "west" : "east"}]
-    set tap [tree_buffer clock_tree_column$column $x $spine_centre [dict get $branches $side]]
+    set tap [tree_buffer clock_tree_column$column $clock_trunk_buffer $x $spine_centre [dict get $branches $side]]
     dict set taps $column $tap
-    dict set spine_taps $column [tree_buffer clock_tree_spine$column $x $spine_centre $tap]
+    dict set spine_taps $column [tree_buffer clock_tree_spine$column $clock_root_buffer $x $spine_centre $tap]
+}
+
+# The trunk from the pin to the taps is routed at twice the width and
+# spacing. On plain wires its lane pins came at 278 ps at the slow corner,
+# over the 270 ps that the top may spend; with the rule at 230 ps.
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net [$clock_net getName]
+foreach net [$block getNets] {
+    if {[regexp {^clock_tree_(centre|west|east|column)} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
 
 # Each sink moves to its column: a lane's clock pin onto the tap by the lane's
-# index, a spine register under the tap's spine buffer by the nearer column
+# index, a spine register or clock gate under the tap's spine buffer by the
+# nearer column
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $lane_master} {
         regexp {([0-9]+)$} [$inst getName] -> index
         set target [dict get $taps [expr {$index % 4}]]
+        lappend lane_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
     } else {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -86,19 +159,81 @@ foreach iterm $sinks {
     $iterm connect $target
 }
 
-# The builder works under the spine buffers, under every clock gate and on
-# pclk, and leaves the H-tree as built
-set tree_nets [dict values $spine_taps]
+# Trees under the clock gates and on pclk first, then under the spine
+# buffers. The builder counts the finished gated trees as the gates' insertion
+# delay, so the gated and free registers of a column come out balanced; built
+# in one pass, the gated ones ran up to 230 ps late.
+set_wire_rc -clock -layer M6
+set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[$inst findITerm GCLK] getNet]
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend gated_nets [$net getName]
+        }
     }
 }
-lappend tree_nets [[$block findBTerm pclk] getNet]
-
-set_wire_rc -clock -layer M6
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+lappend gated_nets [[[$block findBTerm pclk] getNet] getName]
+clock_tree_synthesis -clk_nets $gated_nets \
     -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_target
+clock_tree_synthesis -clk_nets [lmap net [dict values $spine_taps] {$net getName}] \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_target
+
+# Balance against the lanes
+#
+# The lanes' registers are clocked later than their pins by the latency that
+# the lane view gives. Their mean is taken as the midpoint of the view's min
+# and max clock tree paths at the slow corner, at the slew of the lane pins.
+# Each column's spine registers are brought to it by a chain of delay buffers
+# between the tap and the spine buffer.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set lane_pins_mean [mean_arrival $lane_clock_pins]
+set lane_pin_slew 0.0
+foreach pin $lane_clock_pins {
+    set lane_pin_slew [expr {max($lane_pin_slew, [get_property [get_pins $pin] slew_max_rise])}]
+}
+set file [open [dict get $lane_libs slow]]
+set lane_view [read $file]
+close $file
+set lane_latency 0.0
+foreach kind {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\((\w+)\)[^"]*"([^"]*)"} $kind]
+    if {![regexp $pattern $lane_view -> template values]} {
+        error "clock: the lane view gives no ${kind}_clock_tree_path"
+    }
+    regexp [format {lu_table_template\(%s\)[^"]*"([^"]*)"} $template] $lane_view -> index
+    set lane_latency [expr {$lane_latency + [table_value [split $index ,] [split $values ,] $lane_pin_slew] / 2}]
+}
+set lane_target [expr {$lane_pins_mean + $lane_latency}]
+puts [format "clock: lane pins at %.1f ps, lane registers at %.1f ps" $lane_pins_mean $lane_target]
+
+dict for {column spine_net} $spine_taps {
+    set pins [clock_sinks $spine_net]
+    set spine_buffer [$block findInst clock_tree_spine$column]
+    if {![llength $pins]} {
+        puts "clock: column $column has no spine registers"
+        odb::dbInst_destroy $spine_buffer
+        odb::dbNet_destroy $spine_net
+        continue
+    }
+    set delays 0
+    while {1} {
+        set gap [expr {$lane_target - [mean_arrival $pins]}]
+        if {$gap < $clock_delay_step / 2 || $delays >= $clock_delay_limit} {
+            break
+        }
+        set input [$spine_buffer findITerm A]
+        set feed [$input getNet]
+        $input disconnect
+        lassign [$spine_buffer getLocation] x y
+        $input connect [tree_buffer clock_tree_delay${column}_$delays $clock_delay_buffer $x $y $feed]
+        incr delays
+        estimate_parasitics -placement
+    }
+    puts [format "clock: column %d, %d delay buffers, %d registers at %.1f ps, %.1f ps from the lanes' registers" \
+        $column $delays [llength $pins] [mean_arrival $pins] [expr {[mean_arrival $pins] - $lane_target}]]
+}
 
 set_dont_touch [get_cells clock_tree_*]
 set_dont_touch [get_nets clock_tree_*]

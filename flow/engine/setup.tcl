@@ -40,8 +40,20 @@ set synchronizer_pattern {*first_stage*}
 set place_density 0.60
 
 # Clock trees: the H-tree's own buffers, then the builder's
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+#
+# The H-tree's nine buffers alone are SLVT. With LVT ones the lane clock pins
+# came at 265 ps at the slow corner even on double-width wires, too close to
+# the 270 ps that the top may spend; SLVT ones brought them to 230 ps.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_target 40
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 20
+set clock_delay_limit 12
 set hold_margin 6
+
+# Routing: M2 and M3 give up more of their tracks to the cells' pins, as in
+# the lane
+set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
