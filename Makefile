@@ -310,3 +310,5 @@ lane-check: $(LANE)/check_placed.pass
 
 # One make run, so that every check reads the same placement
 ci-lane: lane-place lane-lec lane-early lane-check
+
+include ci.mk
