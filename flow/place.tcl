@@ -17,6 +17,10 @@ global_placement -density $place_density -skip_io
 source flow/scan.tcl
 scan_stitch
 
+# A buffer at every input port: sign-off asks for one wherever a port reaches
+# logic, and the spine then drives one known load
+buffer_ports -inputs -buffer_cell $port_buffer
+
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -60,8 +60,9 @@ set scan_out_port scan_out
 set scan_buffer BUFx2_ASAP7_75t_L
 set synchronizer_pattern {*first_stage*}
 
-# Placement
+# Placement, with an RVT buffer at each input port
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree: LVT buffers, 40 ps of skew inside the lane, 6 ps of hold kept
 # in hand for the timing across the lane edge, and inferred gates sized to
