@@ -22,4 +22,4 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    -width 1400 {*}$options $::env(PICTURE)
+    -width 600 {*}$options $::env(PICTURE)
