@@ -23,7 +23,11 @@ lane_f_cts,"lane, depth 8, 7971 flops",cts,0,0,-61.6,,,11952,35844,lane_scan_are
 lane_f_route,"lane, depth 8, 7971 flops",finish,0,0,4.2,0,0,12100,37769,lane_scan_area_outline.rst
 lane_g_cts,"lane, depth 8, 7971 flops",cts,0,0,-61.6,,,11952,,lane_clock_leaf_gates.rst
 lane_g_route,"lane, depth 8, 7971 flops",finish,0,0,4.2,0,0,12100,37769,lane_clock_leaf_gates.rst
-lane_h_place,"lane, depth 8, 7971 flops",place,0,0,-13.3,,,11138,28511,lane_routed_outline.rst
+lane_h_place,"lane, depth 8, 7971 flops",place,0,0,-11.6,,,11138,28511,lane_routed_outline.rst
 lane_h_cts,"lane, depth 8, 7971 flops",cts,0,0,6.0,,,11489,,lane_clock_leaf_gates.rst
 lane_h_route,"lane, depth 8, 7971 flops",finish,0,0,5.5,0,0,11561,32506,lane_routed_outline.rst
 lane_i_route,"lane, depth 8, 7971 flops",finish,0,0,5.5,0,0,11561,32506,lane_routed_outline.rst
+lane_j_route,"lane, depth 8, 7971 flops",finish,0,0,5.0,0,0,11607,32867,lane_routed_outline.rst
+lane_k_place,"lane, depth 8, 7971 flops",place,0,0,13.4,,,11157,,lane_routed_outline.rst
+lane_k_cts,"lane, depth 8, 7971 flops",cts,0,0,6.0,,,11507,,lane_routed_outline.rst
+lane_k_route,"lane, depth 8, 7971 flops",finish,0,0,5.0,0,0,11607,32867,lane_routed_outline.rst
