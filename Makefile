@@ -208,7 +208,7 @@ $(LANE)/early.pass: $(LANE)/2_place.odb signoff/lane.toml signoff/lane.limits.to
     constraints/lane_func.sdc constraints/lane_shift.sdc
 	@echo "lane early sign-off, log in $(LANE)/early.log"
 	rm -f $@
-	signoff run signoff/lane.toml --early $(LANE)/2_place.def > $(LANE)/early.log 2>&1
+	signoff run signoff/lane.toml --early $(LANE)/2_place.def --out $(LANE)/early > $(LANE)/early.log 2>&1
 	touch $@
 
 $(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl $(LANE_FLOW_FILES)
@@ -224,7 +224,7 @@ include flow/engine/engine.mk
 
 # Own checks of the finished lane, each printing its figure. A check fails its
 # make target; lane-own-checks runs them all and fails on any whose key is not
-# in signoff/pending.
+# in the list of open items.
 
 LANE_CLOCK_INSERTION_PS := 290
 LANE_CLOCK_SKEW_PS := 40
@@ -261,6 +261,9 @@ $(LANE)/checks/withdrawn.pass: $(LANE)/final.def scripts/check_withdrawn.sh
 	scripts/check_withdrawn.sh $(LANE)/final.v
 	touch $@
 
+# Open items stand in whichever list the project keeps
+PENDING := $(firstword $(wildcard signoff/pending tb/pending) signoff/pending)
+
 LANE_CHECKS := lane_clock_slow_ps:clock_slow lane_clock_fast_ps:clock_fast \
     lane_utilization_pct:utilization lane_slvt_pct:slvt lane_withdrawn:withdrawn
 
@@ -270,9 +273,9 @@ lane-own-checks:
 	for check in $(LANE_CHECKS); do \
 	    key=$${check%%:*}; target=$(LANE)/checks/$${check#*:}.pass; \
 	    if $(MAKE) --no-print-directory $$target; then continue; fi; \
-	    if grep -q "^$$key[[:space:]]" signoff/pending; then open="$$open $$key"; else failed="$$failed $$key"; fi; \
+	    if grep -qs "^$$key[[:space:]]" $(PENDING); then open="$$open $$key"; else failed="$$failed $$key"; fi; \
 	done; \
-	echo "lane own checks: failed:$${failed:- none}; open in signoff/pending:$${open:- none}"; \
+	echo "lane own checks: failed:$${failed:- none}; open in $(PENDING):$${open:- none}"; \
 	test -z "$$failed"
 
 # Sign-off of the whole lane from a clean checkout: layout, views, picture,
