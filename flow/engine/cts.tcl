@@ -14,6 +14,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook after_constraints
+run_engine_hook after_constraints
 
 source flow/engine/clock.tcl
 detailed_placement

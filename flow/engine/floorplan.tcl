@@ -14,6 +14,7 @@ foreach sdc $::env(FLOW_SDC) {
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 run_hook after_constraints
+run_engine_hook after_constraints
 
 set block [ord::get_db_block]
 set lane [[ord::get_db] findMaster $lane_master]
@@ -22,10 +23,11 @@ set lane_height [ord::dbu_to_microns [$lane getHeight]]
 
 # Outline
 #
-# The spine is sized by its horizontal wiring: about 2,050 nets cross its
-# busiest cut, just west of the centre, and half the M4 and M6 tracks with a
-# quarter of M2 give about 25 a micron. The core ends 5 um inside the die,
-# which leaves room for the pins, and the lanes stand flush with its edges.
+# The spine is sized by its horizontal wiring, since no horizontal layer
+# crosses a lane. About 2,050 nets cross its busiest cut, but with the cells'
+# own wiring global routing asked for up to 145% of the tracks at the centre
+# of an 80 um spine. The core ends 5 um inside the die, which leaves room for
+# the pins, and the lanes stand flush with its edges.
 # The spine is a whole number of row pairs tall, so that both lane rows sit on
 # the top's row grid.
 proc on_grid {value step} {

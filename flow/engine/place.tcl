@@ -13,6 +13,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook after_constraints
+run_engine_hook after_constraints
 
 # Port buffers, which the chains' scan outputs reuse
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L

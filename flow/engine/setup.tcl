@@ -1,6 +1,14 @@
 # Engine settings
 
 set design engine
+
+# Router commands of the engine's own stages, from the tool layer
+proc run_engine_hook {name} {
+    set hook $::env(ENGINE_HOOKS)/$name.tcl
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
 set cell_flavours {LVT RVT SLVT}
 
 # The lanes are the only macros. Their views come from the lane's own build,
@@ -15,7 +23,8 @@ set lane_libs $::env(LANE_VIEW_LIBS)
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG*}
 
 # Floorplan
-set spine_target 80.0
+# An 80 um spine overflowed global routing in its centre by up to 45%
+set spine_target 110.0
 set lane_channel 10.0
 set die_margin 5.0
 set lane_halo 1.0
@@ -36,8 +45,9 @@ set scan_out_port scan_out
 set scan_buffer BUFx2_ASAP7_75t_L
 set synchronizer_pattern {*first_stage*}
 
-# Placement
-set place_density 0.60
+# Placement: the spine's cells fill about a fifth of it, and a low target
+# density spreads them and their local wiring over its height
+set place_density 0.45
 
 # Clock trees: the H-tree's own buffers, then the builder's
 #
