@@ -45,4 +45,3 @@ report_corner_slacks "global route"
 report_design_area
 
 write_db $results/4_global_route.odb
-write_guides $results/4_global_route.guide
