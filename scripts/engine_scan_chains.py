@@ -11,7 +11,8 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out", "H", "L"}
-PASS_CELLS = ("BUF", "HB", "INV")
+PASS_CELLS = ("BUF", "HB", "INV", "CKINV")
+INVERTING = ("INV", "CKINV")
 
 
 def parse(path):
@@ -114,40 +115,68 @@ def output_net(module, instance, pins, pin):
     return module.alias.get(nets[0], nets[0]) if nets else None
 
 
-def walk(module, net, end, lane=None, depth=0):
+def next_stage(module, net, end, reach=64):
+    """The nearest chain stage after net, through buffers and inverters:
+    (kind, instance, pin, pins, inversions), kind being flop, lane or end."""
+    queue, seen = [(net, 0)], {net}
+    while queue:
+        net, inverted = queue.pop(0)
+        if net == end:
+            return "end", None, None, None, inverted
+        loads = module.loads.get(net, [])
+        for master, instance, pin, pins in loads:
+            if pin == "SI" and master.startswith("SDF"):
+                return "flop", instance, pin, pins, inverted
+            if master == "lane" and pin.startswith("scan_in["):
+                return "lane", instance, pin, pins, inverted
+        for master, instance, pin, pins in loads:
+            if master.startswith(PASS_CELLS) and pin == "A" and reach > 0:
+                after = output_net(module, instance, pins, "Y")
+                if after and after not in seen:
+                    seen.add(after)
+                    queue.append((after, inverted + (1 if master.startswith(INVERTING) else 0)))
+        reach -= 1
+    return None
+
+
+def walk(module, net, end, lane=None):
     """(flops, inversions, lane flops) from net to the net named end, or None."""
-    if net == end:
-        return 0, 0, 0
-    if depth > 4000:
-        return None
-    loads = module.loads.get(net, [])
-    ordered = sorted(loads, key=lambda load: 0 if load[2] == "SI" else 1 if load[0] == "lane" else 2)
-    for master, instance, pin, pins in ordered:
-        if pin == "SI" and master.startswith("SDF"):
-            rest = walk(module, output_net(module, instance, pins, "QN"), end, lane, depth + 1)
-            if rest:
-                return rest[0] + 1, rest[1] + 1, rest[2]
-        elif master == "lane" and pin.startswith("scan_in[") and lane is not None:
+    flops = inversions = lane_flops = 0
+    visited = set()
+    while True:
+        found = next_stage(module, net, end)
+        if found is None:
+            return None
+        kind, instance, pin, pins, inverted = found
+        inversions += inverted
+        if kind == "end":
+            return flops, inversions, lane_flops
+        if instance in visited:
+            return None
+        visited.add(instance)
+        if kind == "flop":
+            flops += 1
+            inversions += 1
+            net = output_net(module, instance, pins, "QN")
+        elif lane is None:
+            return None
+        else:
             chain = pin[len("scan_in"):]
-            inside = walk(lane, f"scan_in{chain}", f"scan_out{chain}", None, 0)
+            inside = walk(lane, f"scan_in{chain}", f"scan_out{chain}")
             if inside is None:
                 raise SystemExit(f"engine_scan_chains: {instance} chain {chain} does not reach its scan_out")
-            after = module.driver_of.get((instance, f"scan_out{chain}"))
-            rest = walk(module, after, end, lane, depth + 1) if after else None
-            if rest:
-                return rest[0] + inside[0], rest[1] + inside[1], rest[2] + inside[0]
-        elif master.startswith(PASS_CELLS) and pin == "A":
-            rest = walk(module, output_net(module, instance, pins, "Y"), end, lane, depth + 1)
-            if rest:
-                return rest[0], rest[1] + (1 if master.startswith("INV") else 0), rest[2]
-    return None
+            flops += inside[0]
+            inversions += inside[1]
+            lane_flops += inside[0]
+            net = module.driver_of.get((instance, f"scan_out{chain}"))
+        if net is None:
+            return None
 
 
 def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__.strip().splitlines()[2])
     top_path, lane_path, chains, out = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
-    sys.setrecursionlimit(100000)
     lane_parsed = parse(lane_path)
     top_parsed = parse(top_path)
     if "lane" not in lane_parsed or "engine" not in top_parsed:
