@@ -3,7 +3,7 @@
 # after the platform, the cell libraries and the lane.
 
 ENGINE := $(BUILD)/engine
-ENGINE_THREADS := 4
+ENGINE_THREADS := 8
 ENGINE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 ENGINE_SDC := constraints/engine_func.sdc
 
@@ -28,13 +28,17 @@ ENGINE_SYNTH_ENV := SYNTH_TOP=engine SYNTH_OUT=$(ENGINE) SYNTH_THREADS=$(ENGINE_
     SYNTH_PARAMETERS= SYNTH_RESET="rst_n presetn" \
     SYNTH_CLOCK_GATE=$(ENGINE_CLOCK_GATE) SYNTH_SDC=$(ENGINE_SDC)
 
+# The engine's own router hooks stand apart from the shared ones, so that
+# they take no part in the lane's stage stamps
+ENGINE_HOOKS := tools/engine_hooks
+
 ENGINE_PNR_ENV = BLOCK=engine PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ENGINE) \
     NETLIST=$(ENGINE)/synth.v FLOW_SDC=$(ENGINE_SDC) \
-    FLOW_THREADS=$(ENGINE_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+    FLOW_THREADS=$(ENGINE_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ENGINE_HOOKS=$(ENGINE_HOOKS) \
     LANE_VIEW_LEF=$(LANE_VIEWS)/lane.lef LANE_VIEW_LIBS="$(ENGINE_LANE_LIBS)" \
     LANE_NETLIST=$(LANE)/2_place.v
 ENGINE_FLOW_FILES := flow/setup.tcl flow/engine/setup.tcl flow/engine/lane_views.tcl \
-    flow/engine/engine.mk $(ENGINE_SDC) $(PNR_FILES)
+    flow/engine/engine.mk $(ENGINE_SDC) $(PNR_FILES) $(wildcard $(ENGINE_HOOKS)/*.tcl)
 ENGINE_FLOW = $(ENGINE_FLOW_FILES) -- "$(call PNR_RUN,,)"
 
 $(ENGINE)/%: PNR_THREADS := $(ENGINE_THREADS)
@@ -98,13 +102,181 @@ $(ENGINE)/check_placed.pass: $(ENGINE)/2_place.odb scripts/engine_check_placed.t
 	    $(call PNR_SCRIPT,scripts/engine_check_placed.tcl) > $(ENGINE)/check_placed.log 2>&1
 	touch $@
 
+# Clock tree, with repair at both corners
+
+ENGINE_LATE_FILES := flow/engine/report.tcl flow/engine/rc.tcl $(LANE_VIEWS)/lane_slow.lib \
+    $(LANE_VIEWS)/lane_fast.lib
+
+$(ENGINE)/cts.inputs: $(ENGINE)/2_place.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/2_place.odb flow/engine/cts.tcl flow/engine/clock.tcl $(ENGINE_LATE_FILES) \
+	    $(ENGINE_FLOW)
+
+$(ENGINE)/3_cts.odb: $(ENGINE)/cts.inputs
+	@echo "engine clock tree, log in $(ENGINE)/cts.log"
+	$(ENGINE_PNR_ENV) FLOW_CORNERS="slow fast" \
+	    $(call PNR_RUN,$(ENGINE)/cts.record.json,flow/engine/cts.tcl) > $(ENGINE)/cts.log 2>&1
+
+# Global route and its repair, then detailed route and fill
+
+$(ENGINE)/global_route.inputs: $(ENGINE)/3_cts.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/3_cts.odb flow/engine/global_route.tcl $(ENGINE_LATE_FILES) $(ENGINE_FLOW)
+
+$(ENGINE)/4_global_route.odb: $(ENGINE)/global_route.inputs
+	@echo "engine global route, log in $(ENGINE)/global_route.log"
+	$(ENGINE_PNR_ENV) FLOW_CORNERS="slow fast" \
+	    $(call PNR_RUN,$(ENGINE)/global_route.record.json,flow/engine/global_route.tcl) \
+	    > $(ENGINE)/global_route.log 2>&1
+
+$(ENGINE)/route.inputs: $(ENGINE)/4_global_route.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/4_global_route.odb flow/engine/detail_route.tcl flow/engine/rc.tcl $(ENGINE_FLOW)
+
+$(ENGINE)/5_route.odb: $(ENGINE)/route.inputs
+	@echo "engine detailed route, log in $(ENGINE)/route.log"
+	$(ENGINE_PNR_ENV) FLOW_CORNERS=slow \
+	    $(call PNR_RUN,$(ENGINE)/route.record.json,flow/engine/detail_route.tcl) > $(ENGINE)/route.log 2>&1
+
+# Repair on the routed layout's own parasitics, and a route of what changed
+
+$(ENGINE)/repair.inputs: $(ENGINE)/5_route.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/5_route.odb flow/engine/repair.tcl $(ENGINE_LATE_FILES) $(ENGINE_FLOW)
+
+$(ENGINE)/6_repair.odb: $(ENGINE)/repair.inputs
+	@echo "engine repair of the routed layout, log in $(ENGINE)/repair.log"
+	$(ENGINE_PNR_ENV) FLOW_CORNERS="slow fast" \
+	    $(call PNR_RUN,$(ENGINE)/repair.record.json,flow/engine/repair.tcl) > $(ENGINE)/repair.log 2>&1
+
+# Finished layout: netlist, DEF, parasitics, and the GDS with the routed lanes
+
+$(ENGINE)/finish.inputs: $(ENGINE)/6_repair.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/6_repair.odb flow/engine/finish.tcl $(ENGINE_LATE_FILES) $(ENGINE_FLOW)
+
+$(ENGINE)/final.def: $(ENGINE)/finish.inputs
+	@echo "engine finish, log in $(ENGINE)/finish.log"
+	$(ENGINE_PNR_ENV) FLOW_CORNERS="slow fast" \
+	    $(call PNR_RUN,$(ENGINE)/finish.record.json,flow/engine/finish.tcl) > $(ENGINE)/finish.log 2>&1
+	scripts/check_withdrawn.sh $(ENGINE)/final.v
+
+$(ENGINE)/final.gds: $(ENGINE)/final.def $(LANE)/final.gds scripts/engine_merge_gds.py
+	python3 scripts/engine_merge_gds.py $(PLATFORM_DIR) $< $(LANE_VIEWS)/lane.lef $(LANE)/final.gds $@ \
+	    > $(ENGINE)/gds.log 2>&1
+
+# Picture of the finished top, drawn by the viewer, whose display settings
+# work only in its window mode
+
+$(ENGINE)/engine.png: $(ENGINE)/final.def scripts/engine_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEW_LEF=$(LANE_VIEWS)/lane.lef \
+	    LAYOUT_DEF=$< PICTURE=$@ openroad -gui -no_splash scripts/engine_picture.tcl \
+	    < /dev/null > $(ENGINE)/picture.log 2>&1
+
+# Own checks of the finished engine, each printing its figure. A check fails
+# its make target; engine-own-checks runs them all and fails on any whose key
+# is not in signoff/pending.
+
+ENGINE_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(ENGINE_THREADS) \
+    TOP_NETLIST=$(ENGINE)/final.v TOP_SPEF=$(ENGINE)/final_$(1).spef \
+    LANE_NETLIST=$(LANE)/final.v LANE_SPEF=$(LANE_SPEF_$(1)) FLAT_CORNER=$(1)
+LANE_SPEF_slow := $(LANE_VIEWS)/lane_slow.spef
+LANE_SPEF_typical := $(LANE_VIEWS)/lane_typical.spef
+LANE_SPEF_fast := $(LANE_VIEWS)/lane_fast.spef
+ENGINE_FLAT_INPUTS := $(ENGINE)/final.def $(LANE)/final.def scripts/engine_flat_read.tcl constraints/engine_func.sdc
+
+$(ENGINE)/checks/flat_timing_%.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_timing.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call ENGINE_FLAT_ENV,$*) FLAT_REPORT=$(@D)/flat_timing_$* \
+	    $(call PNR_SCRIPT,scripts/engine_flat_timing.tcl) > $(@D)/flat_timing_$*.log 2>&1 \
+	    || { grep -h "^flat\|FIGURE\|Error" $(@D)/flat_timing_$*.log; exit 1; }
+	grep -h "^flat\|FIGURE" $(@D)/flat_timing_$*.log
+	touch $@
+
+$(ENGINE)/checks/flat_clock.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_clock.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call ENGINE_FLAT_ENV,slow) $(call PNR_SCRIPT,scripts/engine_flat_clock.tcl) > $(@D)/flat_clock.log 2>&1 \
+	    || { grep -h "^clock\|FIGURE\|Error" $(@D)/flat_clock.log; exit 1; }
+	grep -h "^clock\|FIGURE" $(@D)/flat_clock.log
+	touch $@
+
+$(ENGINE)/checks/slvt.pass: $(ENGINE)/final.def scripts/engine_slvt_share.py
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/engine_slvt_share.py $(ENGINE)/final.v 25
+	touch $@
+
+$(ENGINE)/checks/withdrawn.pass: $(ENGINE)/final.def scripts/check_withdrawn.sh
+	@mkdir -p $(@D)
+	rm -f $@
+	scripts/check_withdrawn.sh $(ENGINE)/final.v
+	touch $@
+
+# Scan shift and the workload's activity run in the simulator, whose
+# four-state runs end non-zero on $error
+ENGINE_SIMULATE := tools/four_state_sim.sh
+ENGINE_FINAL_NETLISTS := $(ENGINE)/final.def $(LANE)/final.def scripts/engine_scan_shift.py
+
+$(ENGINE)/checks/scan_shift.pass: $(ENGINE_FINAL_NETLISTS) scripts/engine_scan_chains.py tests/engine_scan_tb.sv
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/engine_scan_shift.py $(ENGINE_SIMULATE) $(PLATFORM_DIR) $(ENGINE)/final.v $(LANE)/final.v \
+	    $(@D)/scan_shift > $(@D)/scan_shift.log 2>&1 || { tail -n 15 $(@D)/scan_shift.log; exit 1; }
+	grep -h "^scan shift\|FIGURE" $(@D)/scan_shift.log
+	touch $@
+
+$(ENGINE)/checks/power/windows.env: $(ENGINE_FINAL_NETLISTS) scripts/engine_power_activity.py \
+    tests/engine_power_dump.sv tb/engine_tb.sv tb/engine_scoreboard.sv
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/engine_power_activity.py $(ENGINE_SIMULATE) $(PLATFORM_DIR) $(ENGINE)/final.v \
+	    $(LANE)/final.v $(@D) > $(@D)/activity.log 2>&1 || { tail -n 5 $(@D)/activity.log; exit 1; }
+
+$(ENGINE)/checks/idle_power.pass: $(ENGINE)/checks/power/windows.env scripts/engine_idle_power.tcl \
+    $(ENGINE_FLAT_INPUTS)
+	rm -f $@
+	. $< && $(call ENGINE_FLAT_ENV,typical) POWER_VCD=$(<D)/window.vcd POWER_SCOPE=engine_tb/dut \
+	    POWER_REPORT=$(<D)/power IDLE_LIMIT_PCT=15 \
+	    $(call PNR_SCRIPT,scripts/engine_idle_power.tcl) > $(@D)/idle_power.log 2>&1 \
+	    || { grep -h "^power\|FIGURE\|Error" $(@D)/idle_power.log; exit 1; }
+	grep -h "^power\|FIGURE" $(@D)/idle_power.log
+	touch $@
+
+ENGINE_CHECKS := engine_flat_timing_slow:flat_timing_slow engine_flat_timing_fast:flat_timing_fast \
+    engine_clock:flat_clock engine_idle_power_pct:idle_power engine_slvt_pct:slvt \
+    engine_withdrawn:withdrawn engine_scan_shift:scan_shift
+
+.PHONY: engine-own-checks
+engine-own-checks:
+	@open=""; failed=""; \
+	for check in $(ENGINE_CHECKS); do \
+	    key=$${check%%:*}; target=$(ENGINE)/checks/$${check#*:}.pass; \
+	    if $(MAKE) --no-print-directory $$target; then continue; fi; \
+	    if grep -q "^$$key[[:space:]]" signoff/pending; then open="$$open $$key"; else failed="$$failed $$key"; fi; \
+	done; \
+	echo "engine own checks: failed:$${failed:- none}; open in signoff/pending:$${open:- none}"; \
+	test -z "$$failed"
+
+# Sign-off of the whole top, after the lane's own. Only one whole sign-off may
+# run at a time on this machine, so it takes four jobs.
+
+.PHONY: signoff-engine
+signoff-engine: $(ENGINE)/final.gds $(ENGINE)/engine.png
+	signoff run signoff/engine.toml -j 4 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
+	tail -n 3 $(ENGINE)/signoff.log
+	$(MAKE) engine-own-checks
+
 # Targets
 
-.PHONY: engine-synth engine-floorplan engine-place engine-early engine-check ci-engine
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-global-route engine-route \
+    engine-repair engine-finish engine-gds engine-early engine-check ci-engine
 
 engine-synth: $(ENGINE)/synth.v
 engine-floorplan: $(ENGINE)/1_floorplan.odb
 engine-place: $(ENGINE)/2_place.odb
+engine-cts: $(ENGINE)/3_cts.odb
+engine-global-route: $(ENGINE)/4_global_route.odb
+engine-route: $(ENGINE)/5_route.odb
+engine-repair: $(ENGINE)/6_repair.odb
+engine-finish: $(ENGINE)/final.def
+engine-gds: $(ENGINE)/final.gds
 engine-early: $(ENGINE)/early.pass
 engine-check: $(ENGINE)/check_placed.pass
 
