@@ -292,6 +292,12 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png
 	tail -n 3 $(LANE)/signoff.log
 	$(MAKE) lane-own-checks
 
+# Both levels, the lane first, since the top's levels check reads the lane's
+# whole run
+.PHONY: signoff
+signoff: signoff-lane
+	$(MAKE) signoff-engine
+
 # Targets
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-gds \

@@ -87,3 +87,10 @@ placement estimate (the builder's own figure is 116 ps). Sign-off limits the
 clock-pin slew at the typical corner, and its figure decides whether the
 memories need a buffer of their own. Chains ordered by clock leaf, and a hold
 margin kept off the scan paths, are still untried.
+
+Placement leaves the root gate where its loads pull it: in run k it stands
+37 um north of the clk pin, behind the tree builder's BUFx12 at the pin, with
+the always-on flops 17 to 24 um from the pin. The ungated clock therefore
+runs some 40 um before the gate. Fixing the gate beside the pin before the
+tree would shorten the wire that still toggles in an idle lane, and is not
+done yet.
