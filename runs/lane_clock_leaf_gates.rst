@@ -89,8 +89,8 @@ memories need a buffer of their own. Chains ordered by clock leaf, and a hold
 margin kept off the scan paths, are still untried.
 
 Placement leaves the root gate where its loads pull it: in run k it stands
-37 um north of the clk pin, behind the tree builder's BUFx12 at the pin, with
-the always-on flops 17 to 24 um from the pin. The ungated clock therefore
-runs some 40 um before the gate. Fixing the gate beside the pin before the
-tree would shorten the wire that still toggles in an idle lane, and is not
-done yet.
+37 um north of the clk pin, beside the tree builder's BUFx12 root buffer, and
+the always-on flops lie 17 to 24 um from the pin. The ungated clock wire from
+the pin is therefore about 36 um long. Fixing the gate and the root buffer
+beside the pin before the tree would shorten the wire that still toggles in
+an idle lane, and is not done yet.
