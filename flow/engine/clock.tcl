@@ -5,14 +5,15 @@
 set block [ord::get_db_block]
 
 # One cell of the H-tree or of a delay chain, placed by hand and kept as
-# built; legalization only nudges it
+# built; legalization only nudges it. Its output net takes the cell's name
+# with _out, since a netlist reader refuses a net and a cell of one name.
 proc tree_buffer {name master x y input} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     return $output
