@@ -31,3 +31,18 @@ lane_j_route,"lane, depth 8, 7971 flops",finish,0,0,5.0,0,0,11607,32867,lane_rou
 lane_k_place,"lane, depth 8, 7971 flops",place,0,0,13.4,,,11157,,lane_routed_outline.rst
 lane_k_cts,"lane, depth 8, 7971 flops",cts,0,0,6.0,,,11507,,lane_routed_outline.rst
 lane_k_route,"lane, depth 8, 7971 flops",finish,0,0,5.0,0,0,11607,32867,lane_routed_outline.rst
+engine_c_place,"top, 18423 flops",place,0,0,37.8,,,202616,86926,engine_full_pass.rst
+engine_c_cts,"top, 18423 flops",cts,0,0,6.0,,,202956,,engine_full_pass.rst
+engine_c_groute,"top, 18423 flops",global route,-402.7,,5.8,0,,207326,,engine_full_pass.rst
+engine_d_place,"top, 18423 flops",place,0,0,37.8,,,202656,86926,engine_full_pass.rst
+engine_d_cts,"top, 18423 flops",cts,0,0,6.0,,,202872,,engine_full_pass.rst
+engine_d_groute,"top, 18423 flops",global route,0,0,6.6,0,,206003,,engine_full_pass.rst
+engine_e_place,"top, 18423 flops",place,0,0,37.8,,,201842,88003,engine_full_pass.rst
+engine_e_cts,"top, 18423 flops",cts,0,0,6.0,,,202888,,engine_full_pass.rst
+engine_e_groute,"top, 18423 flops",global route,0,0,7.3,0,,203441,,engine_full_pass.rst
+engine_e_route,"top, 18423 flops",route,-33.2,-101.0,-4.4,0,0,203441,,engine_full_pass.rst
+engine_e_finish,"top, 18423 flops",finish,0,0,10.9,0,0,203631,102494,engine_full_pass.rst
+engine_f_cts,"top, 18423 flops",cts,0,0,6.0,,,202886,,engine_full_pass.rst
+engine_f_groute,"top, 18423 flops",global route,0,0,-1.7,0,,203417,,engine_full_pass.rst
+engine_f_route,"top, 18423 flops",route,0,0,-9.5,0,0,203417,,engine_full_pass.rst
+engine_f_finish,"top, 18423 flops",finish,0,0,10.8,0,0,203633,102268,engine_full_pass.rst
