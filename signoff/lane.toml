@@ -53,12 +53,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops, ties the clock gates' test enables to scan_en and stitches the chains after synthesis"
 
-# Mutants. The drain sequencer assembles each write line with a variable
-# part-select write (wr_data[128*data_beat +: 128]), which the mutants' netlist
-# writes as a negative-offset select wider than its vector. The bench's
-# simulator reads that select as zeros, so beats 1 to 3 of every line are lost
-# with no mutant on, while the four-state simulator passes every run on the
-# same netlist.
-[[mutants.keep]]
-module = "drain_sequencer"
-reason = "the netlist form of its variable part-select write loses three beats of every line in the bench's simulator, a reading fault and not the RTL's"

@@ -46,6 +46,16 @@ module bit_packer #(
     output logic                    page_done_parity
 );
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam int HOLD_BITS = 128 + 12 + 4 * INDEX_BITS + 8 + 2 + 3;
 
     localparam logic [2:0] CODE_FULL = 3'd1;
@@ -280,7 +290,7 @@ module bit_packer #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checking && rst_n) begin
             assert (fill_after < 10'd384);
             assert (merged_fill <= 10'd512);
             assert (!(page_end && tail_words != 2'd0));
@@ -375,7 +385,7 @@ module bit_packer #(
     assign current_after = current_address + 9'(lower_current) + 9'(upper_pop);
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checking && rst_n) begin
             assert (!(grant_take && !grant_ready));
         end
     end
@@ -450,7 +460,7 @@ module bit_packer #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && merge_start) begin
+        if (checking && rst_n && merge_start) begin
             assert (merge_parity == current_parity);
         end
     end

@@ -50,6 +50,16 @@ module buffer_pool (
     output logic         idle
 );
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Ownership
     logic [3:0] held;
     logic       reserved;
@@ -139,7 +149,7 @@ module buffer_pool (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checking && rst_n) begin
             assert (!(start_take && grant_take));
             assert (!((start_take || grant_take) && !any_free));
             assert (!(coding_end && !coding_packed_valid));
@@ -177,7 +187,7 @@ module buffer_pool (
                       | ({128{upper_hit}} & upper_write_data) | ({128{table_hit}} & table_write_data);
 
         always_ff @(posedge clk) begin
-            if (rst_n) begin
+            if (checking && rst_n) begin
                 assert (3'(raw_hit) + 3'(lower_hit) + 3'(upper_hit) + 3'(table_hit) + 3'(read_hit) <= 3'd1);
             end
         end

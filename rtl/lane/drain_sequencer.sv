@@ -39,6 +39,16 @@ module drain_sequencer (
     output logic         busy
 );
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam logic [1:0] OUTCOME_PACKED = 2'd0;
     localparam logic [1:0] OUTCOME_RAW = 2'd1;
     localparam logic [1:0] OUTCOME_DISABLED = 2'd3;
@@ -198,10 +208,20 @@ module drain_sequencer (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (data_valid) begin
-            wr_data[128*data_beat +: 128] <= data_word;
+    // Line assembly, one register a beat
+    logic [3:0][127:0] line_words;
+
+    for (genvar b = 0; b < 4; b++) begin : g_beat
+        always_ff @(posedge clk) begin
+            if (data_valid && data_beat == 2'(b)) begin
+                line_words[b] <= data_word;
+            end
         end
+    end
+
+    assign wr_data = line_words;
+
+    always_ff @(posedge clk) begin
         if (data_valid && data_beat == 2'd3) begin
             wr_addr <= {data_line_unit, 6'd0};
         end
@@ -272,7 +292,7 @@ module drain_sequencer (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checking && rst_n) begin
             assert (!(push_valid && queue_count == 3'd4 && !complete));
         end
     end

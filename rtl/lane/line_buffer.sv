@@ -31,6 +31,16 @@ module line_buffer (
     output logic         holding
 );
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Line pins
     logic         line_valid_q;
     logic [511:0] line_data_q;
@@ -115,7 +125,7 @@ module line_buffer (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checking && rst_n) begin
             assert (!(line_valid_q && count == 3'd4 && !line_done));
         end
     end

@@ -24,6 +24,16 @@ module offset_table (
     output logic [127:0] write_data
 );
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     logic [63:0][15:0] entry;
     logic [5:0]   line_index;
     logic [15:0]  sum;
@@ -67,7 +77,7 @@ module offset_table (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && line_valid && line_last) begin
+        if (checking && rst_n && line_valid && line_last) begin
             assert (index == 6'd63);
         end
     end

@@ -65,6 +65,16 @@ module page_control (
     output logic        commands_waiting
 );
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam logic [1:0] OUTCOME_PACKED = 2'd0;
     localparam logic [1:0] OUTCOME_RAW = 2'd1;
     localparam logic [1:0] OUTCOME_NO_SLOT = 2'd2;
@@ -276,7 +286,7 @@ module page_control (
     assign table_start = end_running && end_time == TABLE_TIME && table_wanted;
 
     always_ff @(posedge clk) begin
-        if (rst_n && end_running && end_time == TABLE_TIME) begin
+        if (checking && rst_n && end_running && end_time == TABLE_TIME) begin
             assert (table_packer_done || ending_raw_page);
             assert (!request_valid && !result_valid);
         end
@@ -321,7 +331,7 @@ module page_control (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (checking && rst_n) begin
             assert (!(end_running && end_time == DRAIN_TIME && disabled_end));
         end
     end

@@ -28,6 +28,16 @@ module completion_merge (
         local_reset_n <= reset_n;
     end
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!local_reset_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     logic             port_valid_q;
     logic             cpl_valid_q;
     logic [63:0]      port_q;
@@ -97,7 +107,7 @@ module completion_merge (
         end
 
         always_ff @(posedge clk) begin
-            if (local_reset_n) begin
+            if (checking && local_reset_n) begin
                 assert (!(spine_valid_q && count_q == 2'd2));
             end
         end
@@ -141,7 +151,7 @@ module completion_merge (
         end
 
         always_ff @(posedge clk) begin
-            if (local_reset_n) begin
+            if (checking && local_reset_n) begin
                 assert (!(last_written_q && last_count_q == 4'hf));
             end
         end

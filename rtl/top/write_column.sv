@@ -19,6 +19,16 @@ module write_column (
     output logic [511:0]      out_data
 );
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam int LINE_WIDTH = 553;
 
     logic [1:0]                     nonempty_next;
@@ -66,7 +76,7 @@ module write_column (
 
         // The lane sends only with a write credit, so a full queue never sees a push.
         always_ff @(posedge clk) begin
-            if (reset_n) begin
+            if (checking && reset_n) begin
                 assert (!(push && count_q == 2'd2));
             end
         end
@@ -103,7 +113,7 @@ module write_column (
     end
 
     always_ff @(posedge clk) begin
-        if (reset_n) begin
+        if (checking && reset_n) begin
             assert (!(grant && select_q == '0));
         end
     end

@@ -31,6 +31,16 @@ module write_merge (
         local_reset_n <= reset_n;
     end
 
+    // Checks wait for a first reset, because gate-level runs start from a
+    // random state. The register drives nothing but the checks.
+    logic checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!local_reset_n) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Column stations
     logic [3:0]                   grant_q;
     logic [3:0][1:0]              column_pushed;
@@ -171,7 +181,7 @@ module write_merge (
     end
 
     always_ff @(posedge clk) begin
-        if (local_reset_n) begin
+        if (checking && local_reset_n) begin
             assert (!(centre_fill && centre_valid_q && !from_centre));
         end
     end
