@@ -6,8 +6,8 @@ with the fix that the specification now carries and the run or check that
 covers it. Rows R1 to R11 came from the review before design work, rows D1
 to D5 from a later reading of the plan, and D6 from a failing bench run. Runs
 are those of the top-level testbench (Specification, "Verification plan"). "Passes" marks a run that
-passed on the RTL at commit 4a1b798 (every bench run passed there), and
-"planned" a check that has not run yet.
+passed on the RTL at commit 4a1b798 (every bench run passed there), and the
+layout checks name their run (records in the run folder).
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +99,8 @@ passed on the RTL at commit 4a1b798 (every bench run passed there), and
      - medium
      - The core is sized as (1.15 times synthesized area plus 190 um2 plus
        macros) / 0.52, and 52% is judged on the routed lane.
-     - utilization check on each routed lane, outline set at RTL freeze
-       (planned)
+     - utilization check on each routed lane (50.5% in lane run l, open),
+       outline set at RTL freeze from lane run k
    * - R10
      - Root gate, two buffers, an inferred gate, a leaf buffer and about
        35 ps of wire make the lane's tree about 245 ps, over a 230 ps budget,
@@ -109,7 +109,8 @@ passed on the RTL at commit 4a1b798 (every bench run passed there), and
      - Budget split as 270 ps top, 290 ps lane and 35 ps margin. Inferred
        gates replace a tree level, and a lane tree trial comes before the
        top's tree.
-     - insertion delay and skew check at both levels and flat (planned)
+     - insertion delay and skew checks: lane 261.0 ps and 32.7 ps (lane run
+       k), 512.4 ps and 49.7 ps through the hierarchy (engine run f, flat)
    * - R11
      - The top's registered merge tree, skid buffers and repeaters for the
        512-bit broadcast make about 22,000 cells rather than 12,000, and the
