@@ -159,7 +159,7 @@ Known limits
   send it again.
 * Pages that pack above 3,584 bytes are stored raw in a 4 KB slot.
 * Completions and writes of different lanes interleave in no fixed order.
-* A counter read takes about six ``pclk`` cycles and fails with
+* A counter read takes at most eight ``pclk`` cycles and fails with
   ``apb_pslverr`` during a core reset.
 * Only the functional and shift modes are timed. There is no at-speed capture
   mode.
@@ -167,8 +167,11 @@ Known limits
 Status of the delivery
 ----------------------
 
-This note goes out with the specification and the plan for the layout. The
-routed layouts, the GDS, the parasitics, the Liberty views and sign-off come in
-a later pass, and until then every size, power and timing figure above is a
-planning estimate. The line-to-drain latency is still to be measured (see the
-Specification, "Latencies").
+Both levels have a routed layout and a GDS from a first full pass, and the
+lane's views (LEF, Liberty for the slow, typical and fast corners, netlist
+and SPEF) are written from its routed layout. The lane rebuilt from the frozen
+RTL passes its whole sign-off run but the record check, and no whole sign-off
+run of the top has finished, so the block is not signed off. The README gives
+each target against its measured figure and the run behind it, and the open
+items are listed with the sign-off configurations. The line-to-drain latency
+is 291 cycles (Specification, "Latencies").
