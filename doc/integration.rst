@@ -170,8 +170,8 @@ Status of the delivery
 Both levels have a routed layout and a GDS from a first full pass, and the
 lane's views (LEF, Liberty for the slow, typical and fast corners, netlist
 and SPEF) are written from its routed layout. The lane rebuilt from the frozen
-RTL passes its whole sign-off run but the record check, and no whole sign-off
-run of the top has finished, so the block is not signed off. The README gives
+RTL is signed off (SIGNOFF PASS), and no whole sign-off run of the top has
+finished, so the block is not signed off. The README gives
 each target against its measured figure and the run behind it, and the open
 items are listed with the sign-off configurations. The line-to-drain latency
 is 291 cycles (Specification, "Latencies").

@@ -47,3 +47,4 @@ engine_f_groute,"top, 18423 flops",global route,0,0,-1.7,0,,203417,,engine_full_
 engine_f_route,"top, 18423 flops",route,0,0,-9.5,0,0,203417,,engine_full_pass.rst
 engine_f_finish,"top, 18423 flops",finish,0,0,10.8,0,0,203633,102268,engine_full_pass.rst
 lane_l_route,"lane, depth 8, 7971 flops, frozen RTL",signoff,0,0,5.9,0,0,11607,32826,lane_signoff_l.rst
+lane_l_record,"lane, depth 8, 7971 flops, frozen RTL",signoff,0,0,5.9,0,0,11607,32826,lane_signoff_l.rst
