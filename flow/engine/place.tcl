@@ -15,8 +15,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook after_constraints
 run_engine_hook after_constraints
 
-# Port buffers, which the chains' scan outputs reuse
+# Port buffers, which the chains' scan outputs reuse. Those of the inputs
+# are kept as placed: where slack was plenty, repair took some of them out
+# and left an input port (apb_paddr[5] and six more) meeting logic.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach port [all_inputs -no_clocks] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        set_dont_touch [get_property $pin instance]
+    }
+}
 
 # Scan chains follow a first, wire-length-only placement
 global_placement -density $place_density
