@@ -1,13 +1,14 @@
 Engine: first full pass to GDS and the die for RTL freeze
 =========================================================
 
-Runs c to f took the top from synthesis to GDS against the views of the
+Runs c to g took the top from synthesis to GDS against the views of the
 routed lane (``lane_routed_outline.rst``): LEF with M1 to M6 obstructed,
 Liberty and SPEF for each corner, written from the finished lane. The top's
 synthesis was the same in all of them (58,385 cells, 18,423 registers, the
 lanes as black boxes, 798 inferred clock gates). Run f is run e with the
-H-tree's nets renamed, and is the layout that went to sign-off
-(``engine_signoff_f.rst``).
+H-tree's nets renamed, and run g is run f with the input ports' buffers kept
+through repair. Run g is the layout that went to sign-off
+(``engine_signoff_g.rst``).
 
 Clock tree
 ----------
@@ -35,29 +36,29 @@ the trees under the spine buffers, so that it balances each gate's finished
 tree against the free registers. Each column's spine registers are then
 brought to the lanes' registers by delay buffers ahead of the spine buffer.
 The target is the lane pins' arrival plus the midpoint of the lane view's
-min and max clock tree paths at the pins' slew. In run f::
+min and max clock tree paths at the pins' slew. In run g::
 
-    clock: lane pins at 238.2 ps, lane registers at 471.8 ps
-    clock: column 0, 4 delay buffers, 177 registers at 484.2 ps, 12.4 ps from the lanes' registers
-    clock: column 1, 0 delay buffers, 8668 registers at 470.6 ps, -1.2 ps from the lanes' registers
-    clock: column 2, 0 delay buffers, 9140 registers at 476.0 ps, 4.2 ps from the lanes' registers
+    clock: lane pins at 238.5 ps, lane registers at 472.1 ps
+    clock: column 0, 3 delay buffers, 207 registers at 465.4 ps, -6.7 ps from the lanes' registers
+    clock: column 1, 0 delay buffers, 8471 registers at 476.2 ps, 4.1 ps from the lanes' registers
+    clock: column 2, 0 delay buffers, 9307 registers at 470.9 ps, -1.3 ps from the lanes' registers
 
 No spine register lies nearest column 3, so its spine buffer is removed.
 Timed flat on the final netlists at the slow corner
 (``scripts/engine_flat_clock.tcl``), with each lane's own parasitics:
 
-==================================  ============  ============  ==========
-figure                              run e         run f         budget
-==================================  ============  ============  ==========
-clk to the lane clock pins          234 to 252    235 to 248    270 ps
-spread of the lane clock pins       17.6 ps       12.7 ps       20 ps
-top registers against lanes' mean   30.6 ps       26.6 ps       40 ps
-insertion through the hierarchy     515.6 ps      512.5 ps      595 ps
-skew through the hierarchy          54.8 ps       49.6 ps       100 ps
-==================================  ============  ============  ==========
+==================================  ===========  ===========  ===========  ==========
+figure                              run e        run f        run g        budget
+==================================  ===========  ===========  ===========  ==========
+clk to the lane clock pins          234 to 252   235 to 248   243 to 249   270 ps
+spread of the lane clock pins       17.6 ps      12.7 ps      6.0 ps       20 ps
+top registers against lanes' mean   30.6 ps      26.6 ps      32.4 ps      40 ps
+insertion through the hierarchy     515.6 ps     512.5 ps     512.4 ps     595 ps
+skew through the hierarchy          54.8 ps      49.6 ps      49.7 ps      100 ps
+==================================  ===========  ===========  ===========  ==========
 
-Once extracted, the lane pins spread by 13 to 18 ps, against 1.8 ps on
-estimated wires, so that budget is mostly spent.
+Once extracted, the lane pins spread by 6 to 18 ps between runs of the same
+tree, against 1.8 ps on estimated wires, so that budget is the tightest.
 
 Spine height
 ------------
@@ -109,35 +110,42 @@ buffer and its output net had the same name::
     ERROR: Cannot add cell `\clock_tree_centre' because a signal with the same name was already created
 
 The nets now take the cell's name with ``_out``, and run f repeated run e
-from the clock tree on. Its figures differ from run e's by a few
-picoseconds; both are given below.
+from the clock tree on. A look at the final netlists' ports found seven APB
+address inputs (``apb_paddr[5]`` and six more) wired straight to logic: with
+plenty of slack, repair had taken out their buffers, and the sign-off's
+electrical check wants a buffer or inverter between every port and its
+logic. Placement now keeps the input ports' buffers as placed, and run g
+repeated the flow from placement.
 
 Run e routed on M2 to M7 with no violation (2.65 m of wire). Extracted, it
 missed by a little at both corners, and a repair round on its own
 parasitics (``flow/engine/repair.tcl``: 24 cells resized, 2,403 hold
 buffers, the touched nets routed again with no violation) closed it:
 
-==========================  ============  ============  ============  ============
-extracted                   e, before     e, after      f, before     f, after
-                            repair        repair        repair        repair
-==========================  ============  ============  ============  ============
-setup, slow corner          -33.2 ps      +0.2 ps       +1.9 ps       +1.9 ps
-setup, fast corner          +171.3 ps     +171.3 ps     +184.8 ps     +184.8 ps
-hold, slow corner           +1.6 ps       +30.7 ps      -2.2 ps       +27.8 ps
-hold, fast corner           -4.4 ps       +10.9 ps      -9.5 ps       +10.8 ps
-hold buffers added          \-           2,403         \-           2,735
-==========================  ============  ============  ============  ============
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+extracted              e, before   e, after    f, before   f, after    g, before   g, after
+                       repair      repair      repair      repair      repair      repair
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
+setup, slow corner     -33.2 ps    +0.2 ps     +1.9 ps     +1.9 ps     +20.0 ps    +20.0 ps
+setup, fast corner     +171.3 ps   +171.3 ps   +184.8 ps   +184.8 ps   +184.1 ps   +184.1 ps
+hold, slow corner      +1.6 ps     +30.7 ps    -2.2 ps     +27.8 ps    -6.0 ps     +25.2 ps
+hold, fast corner      -4.4 ps     +10.9 ps    -9.5 ps     +10.8 ps    -12.5 ps    +10.6 ps
+hold buffers added     \-          2,403       \-          2,735       \-          2,274
+=====================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The worst setup path runs from ``u_write_merge.grant_q[2]`` to
 ``u_write_merge.port_q[537]`` through the write stream's select logic and
 four hold buffers that the scan paths into ``port_q`` needed. Timed flat
 through the lanes' final netlists and parasitics
-(``scripts/engine_flat_timing.tcl``) run f gives setup +1.9 ps and hold
-+21.6 ps at the slow corner, and +184.8 ps and +5.0 ps at the fast one; the
-worst hold is on a scan path inside ``u_lane2``'s line buffer.
+(``scripts/engine_flat_timing.tcl``) run g gives setup +23.0 ps and hold
++21.6 ps at the slow corner, and +177.6 ps and +5.0 ps at the fast one; the
+worst hold is on a scan path inside a lane's line buffer
+(``line_data_q[176]``).
 
-Run f has 102,268 standard cells besides taps and fill, 4.0% of them SLVT,
-and 203,633 um2 of cells, taps and lanes over the core (71%).
+Run g has 102,561 standard cells besides taps and fill, 4.2% of them SLVT,
+and 203,513 um2 of cells, taps and lanes over the core (71%). Its global
+route left 18,446 gcell edges over the adjusted capacity, each with free
+tracks, and its detailed route had no violation.
 
 Die for RTL freeze
 ------------------
@@ -155,8 +163,10 @@ What failed or went unchecked
 * Run c stopped at global routing, as above; run d was not routed.
 * The lane's views changed while run e was being made: its placement read
   those of lane run i, and lane run k, which added a buffer at every lane
-  input, wrote new ones about when run e's clock tree started. Runs e and f
-  share that placement; run f's clock tree and routing read run k's views
-  throughout, and the flat checks above use run k's final netlist and
-  parasitics.
-* Idle power is over its limit: see ``engine_signoff_f.rst``.
+  input, wrote new ones about when run e's clock tree started. Runs f and g
+  read run k's views throughout their clock tree and routing (run g also its
+  placement), and the flat checks above use run k's final netlist and
+  parasitics. The RTL froze during run g's sign-off, with a change to the
+  lane's drain sequencer, so the lane's run k no longer matches the RTL; the
+  top's RTL changed only in checks that synthesis removes.
+* Idle power is over its limit: see ``engine_signoff_g.rst``.

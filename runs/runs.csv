@@ -48,3 +48,8 @@ engine_f_route,"top, 18423 flops",route,0,0,-9.5,0,0,203417,,engine_full_pass.rs
 engine_f_finish,"top, 18423 flops",finish,0,0,10.8,0,0,203633,102268,engine_full_pass.rst
 lane_l_route,"lane, depth 8, 7971 flops, frozen RTL",signoff,0,0,5.9,0,0,11607,32826,lane_signoff_l.rst
 lane_l_record,"lane, depth 8, 7971 flops, frozen RTL",signoff,0,0,5.9,0,0,11607,32826,lane_signoff_l.rst
+engine_g_place,"top, 18423 flops",place,0,0,37.8,,,201863,88564,engine_full_pass.rst
+engine_g_cts,"top, 18423 flops",cts,0,0,6.0,,,,,engine_full_pass.rst
+engine_g_groute,"top, 18423 flops",global route,0,0,7.4,0,,,,engine_full_pass.rst
+engine_g_route,"top, 18423 flops",route,0,0,-12.5,0,0,,,engine_full_pass.rst
+engine_g_finish,"top, 18423 flops",finish,0,0,10.6,0,0,203513,102561,engine_full_pass.rst
