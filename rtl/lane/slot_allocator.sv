@@ -83,8 +83,18 @@ module slot_allocator (
         end
     end
 
+    // The check waits for a first reset, because gate-level runs start from
+    // a random state. The register drives nothing but the check.
+    logic checking = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checking <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (checking && rst_n) begin
             assert (!(free_valid_q && queue_count == 2'd2 && !free_take));
         end
     end
