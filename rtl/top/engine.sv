@@ -188,6 +188,7 @@ module engine (
     write_merge u_write_merge (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .test_enable   (scan_en),
         .port_accept   (core_port_accept),
         .lane_wr_valid (lane_wr_valid),
         .lane_wr_last  (lane_wr_last),

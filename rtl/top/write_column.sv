@@ -4,6 +4,7 @@
 module write_column (
     input  logic              clk,
     input  logic              reset_n,
+    input  logic              test_enable,
 
     input  logic [1:0]        lane_valid,
     input  logic [1:0]        lane_last,
@@ -42,7 +43,6 @@ module write_column (
 
     // Two-entry queue of each lane
     for (genvar position = 0; position < 2; position++) begin : g_lane
-        logic [1:0][LINE_WIDTH-1:0] entry_q;
         logic                       write_pointer_q;
         logic                       read_pointer_q;
         logic [1:0]                 count_q;
@@ -56,9 +56,22 @@ module write_column (
         assign nonempty_next[position] = count_next != '0;
         assign read_pointer_next[position] = read_pointer_q ^ pop;
 
-        always_ff @(posedge clk) begin
-            if (push) begin
-                entry_q[write_pointer_q] <= {lane_last[position], lane_addr[position], lane_data[position]};
+        // Each entry has a clock gate of its own, because synthesis leaves an enable
+        // that comes from a lane pin as a multiplexer, and the entries would then
+        // take a clock edge in every idle cycle.
+        for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+            logic                  entry_clk;
+            logic [LINE_WIDTH-1:0] line_q;
+
+            clock_gate u_gate (
+                .clk        (clk),
+                .enable     (push && write_pointer_q == 1'(slot)),
+                .test_enable(test_enable),
+                .gated_clk  (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                line_q <= {lane_last[position], lane_addr[position], lane_data[position]};
             end
         end
 
@@ -81,7 +94,7 @@ module write_column (
             end
         end
 
-        assign entry[position] = entry_q;
+        assign entry[position] = {g_entry[1].line_q, g_entry[0].line_q};
     end
 
     // Next line to leave

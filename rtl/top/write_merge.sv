@@ -6,6 +6,7 @@
 module write_merge (
     input  logic              clk,
     input  logic              reset_n,
+    input  logic              test_enable,
     input  logic              port_accept,
 
     input  logic [7:0]        lane_wr_valid,
@@ -56,6 +57,7 @@ module write_merge (
         write_column u_station (
             .clk        (clk),
             .reset_n    (local_reset_n),
+            .test_enable(test_enable),
             .lane_valid ({lane_wr_valid[column+4], lane_wr_valid[column]}),
             .lane_last  ({lane_wr_last[column+4], lane_wr_last[column]}),
             .lane_addr  ({lane_wr_addr[column+4], lane_wr_addr[column]}),
