@@ -22,28 +22,33 @@ if {[info exists routed_area]} {
 } else {
     set core_area [expr {($area_growth * $cell_area + $area_allowance + $macro_area) / $target_utilization}]
 }
-set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) * $dbu / $row_height))}]
+set rows_wanted [expr {sqrt($core_area / $aspect_ratio) * $dbu / $row_height}]
 set margin [expr {round($core_margin * $dbu)}]
 
 # Buffer macros sit flush with the north edge. Their M4 pins lie on the M4
 # tracks only if the macro origin is on the 48 nm track pitch, and mirrored
 # copies keep their rails in step with the top's rows only with an even
-# number of rows, so rows are added until both hold.
+# number of rows. Of the row counts that allow both, the one nearest the
+# wanted height is taken, and the width then holds the core at the target
+# utilization, so the aspect ratio moves a little instead.
 set buffer_master [$db findMaster $buffer_macro]
 set macro_width [$buffer_master getWidth]
 set macro_height [$buffer_master getHeight]
 set track_pitch [expr {round(0.048 * $dbu)}]
-for {set tries 0} {$tries < 16} {incr tries} {
-    if {$rows % 2 == 0 && ($margin + $rows * $row_height - $macro_height) % $track_pitch == 0} {
-        break
+set rows 0
+for {set candidate [expr {int($rows_wanted) - 16}]} {$candidate <= int($rows_wanted) + 16} {incr candidate} {
+    if {$candidate % 2 != 0 || ($margin + $candidate * $row_height - $macro_height) % $track_pitch != 0} {
+        continue
     }
-    incr rows
+    if {$rows == 0 || abs($candidate - $rows_wanted) < abs($rows - $rows_wanted)} {
+        set rows $candidate
+    }
 }
-if {$tries == 16} {
+if {$rows == 0} {
     error "floorplan: no row count puts the buffer macros on the M4 tracks"
 }
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {int(ceil(double($core_height) * $aspect_ratio / $site_width)) * $site_width}]
+set core_width [expr {int(ceil($core_area * $dbu * $dbu / $core_height / $site_width)) * $site_width}]
 
 set buffers {}
 set free_list {}
