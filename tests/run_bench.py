@@ -16,8 +16,11 @@ def main():
     parser.add_argument("design", nargs="?", default="engine", help="name under designs/")
     parser.add_argument("--runs", nargs="*", help="run only these tests (by +test value)")
     parser.add_argument("--models", default="sim/models", help="folder of the macros' simulation models")
-    parser.add_argument("--extra", nargs="*", default=["tests/models/ICGx4_ASAP7_75t_L.sv"],
-                        help="more model files, such as kit cells")
+    parser.add_argument("--extra", nargs="*",
+                        default=["tests/models/ICGx4_ASAP7_75t_L.sv", "tests/lane_clock_check.sv"],
+                        help="more model and checker files, such as kit cells")
+    parser.add_argument("--rtl-root", default=ROOT,
+                        help="folder that holds the design's files (default: this repository)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--build", default="build/verif2/bench", help="build folder, one subfolder a design")
@@ -30,7 +33,9 @@ def main():
     binary = os.path.join(build, "V" + bench["top"])
 
     # The bench's files come first only when it tests a block in place
-    files = list(design["files"]) + list(bench["files"])
+    rtl_root = os.path.abspath(arguments.rtl_root)
+    files = [os.path.join(rtl_root, name) if name.startswith("rtl/") else name
+             for name in list(design["files"]) + list(bench["files"])]
     models = [os.path.join(arguments.models, name + ".v") for name in design.get("macros", [])]
     models = [model for model in models if os.path.exists(os.path.join(ROOT, model))]
     models += arguments.extra
