@@ -1,6 +1,6 @@
 // The root clock gate of an idle lane stands still, checked from every instance of the kit's clock gate
 package lane_clock_check_pkg;
-  int gates_found;
+  int gates_found = 0;
 endpackage
 
 module root_gate_idle_check (
@@ -14,13 +14,14 @@ module root_gate_idle_check (
   // last gated edge in these runs, so 32 cycles leave room.
   localparam int SETTLE_CYCLES = 32;
 
+  // Sign-off starts the bench's own variables from random values and all ones too
   int     lane = -1;
-  int     outstanding;
-  int     quiet;
-  longint gated_edges;
-  longint judged_edges;
-  longint idle_cycles;
-  bit     reported;
+  int     outstanding = 0;
+  int     quiet = 0;
+  longint gated_edges = 0;
+  longint judged_edges = 0;
+  longint idle_cycles = 0;
+  bit     reported = 0;
 
   function automatic int lane_of(string path);
     int at = -1;
