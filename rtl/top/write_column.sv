@@ -31,6 +31,8 @@ module write_column (
     end
 
     localparam int LINE_WIDTH = 553;
+    localparam int GATED_BITS = 32;
+    localparam int GATED_PARTS = (LINE_WIDTH + GATED_BITS - 1) / GATED_BITS;
 
     logic [1:0]                     nonempty_next;
     logic [1:0]                     read_pointer_next;
@@ -56,22 +58,37 @@ module write_column (
         assign nonempty_next[position] = count_next != '0;
         assign read_pointer_next[position] = read_pointer_q ^ pop;
 
-        // Each entry has a clock gate of its own, because synthesis leaves an enable
-        // that comes from a lane pin as a multiplexer, and the entries would then
-        // take a clock edge in every idle cycle.
+        logic [LINE_WIDTH-1:0] line_in;
+
+        assign line_in = {lane_last[position], lane_addr[position], lane_data[position]};
+
+        // Each entry is clocked only when a line is written into it, because
+        // synthesis leaves an enable that comes from a lane pin as a multiplexer,
+        // and the entries would then take a clock edge in every idle cycle. A gate
+        // serves at most 32 bits. With one gate for a whole entry, the deep trees
+        // behind the gates held the top's registers well after the lanes'.
         for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-            logic                  entry_clk;
             logic [LINE_WIDTH-1:0] line_q;
 
-            clock_gate u_gate (
-                .clk        (clk),
-                .enable     (push && write_pointer_q == 1'(slot)),
-                .test_enable(test_enable),
-                .gated_clk  (entry_clk)
-            );
+            for (genvar part = 0; part < GATED_PARTS; part++) begin : g_part
+                localparam int LOW = part * GATED_BITS;
+                localparam int WIDTH = (LINE_WIDTH - LOW < GATED_BITS) ? LINE_WIDTH - LOW : GATED_BITS;
 
-            always_ff @(posedge entry_clk) begin
-                line_q <= {lane_last[position], lane_addr[position], lane_data[position]};
+                logic             part_clk;
+                logic [WIDTH-1:0] bits_q;
+
+                clock_gate u_gate (
+                    .clk        (clk),
+                    .enable     (push && write_pointer_q == 1'(slot)),
+                    .test_enable(test_enable),
+                    .gated_clk  (part_clk)
+                );
+
+                always_ff @(posedge part_clk) begin
+                    bits_q <= line_in[LOW +: WIDTH];
+                end
+
+                assign line_q[LOW +: WIDTH] = bits_q;
             end
         end
 
