@@ -209,6 +209,73 @@ foreach kind {min max} {
 set lane_target [expr {$lane_pins_mean + $lane_latency}]
 puts [format "clock: lane pins at %.1f ps, lane registers at %.1f ps" $lane_pins_mean $lane_target]
 
+# Spine columns that come later than the lanes' registers can't be sped up
+# here, so the lanes wait for them instead. Each tap feeds its two lane pins
+# through the same number of trunk buffers, as many as bring the latest column
+# within half a step of the lanes, while the lane pins stay inside their
+# budget. A stage that would break the budget is taken out again.
+set lane_nets $taps
+set lane_delays 0
+while {$lane_delays < $clock_delay_limit} {
+    set latest_gap -1e9
+    dict for {column spine_net} $spine_taps {
+        set pins [clock_sinks $spine_net]
+        if {[llength $pins]} {
+            set latest_gap [expr {max($latest_gap, [mean_arrival $pins] - $lane_target)}]
+        }
+    }
+    if {$latest_gap < $clock_delay_step / 2.0} {
+        break
+    }
+
+    set stage {}
+    dict for {column net} $lane_nets {
+        set pins [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] ne $lane_master} {
+                continue
+            }
+            set iterm
+        }]
+        lassign [[$block findInst clock_tree_column$column] getLocation] x y
+        set output [tree_buffer clock_tree_lanes${column}_$lane_delays $clock_trunk_buffer $x $y $net]
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        assign_ndr -ndr clock_trunk -net [$output getName]
+        dict set stage $column [list $net $output $pins]
+    }
+    estimate_parasitics -placement
+
+    set pin_latest 0.0
+    foreach pin $lane_clock_pins {
+        set pin_latest [expr {max($pin_latest, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    if {$pin_latest > $clock_lane_pin_limit} {
+        dict for {column entry} $stage {
+            lassign $entry net output pins
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            odb::dbInst_destroy [$block findInst clock_tree_lanes${column}_$lane_delays]
+            odb::dbNet_destroy $output
+        }
+        estimate_parasitics -placement
+        puts [format "clock: another stage before the lanes would bring their pins to %.1f ps, over %.1f ps" \
+            $pin_latest $clock_lane_pin_limit]
+        break
+    }
+    foreach {column entry} $stage {
+        dict set lane_nets $column [lindex $entry 1]
+    }
+    incr lane_delays
+    set lane_pins_mean [mean_arrival $lane_clock_pins]
+    set lane_target [expr {$lane_pins_mean + $lane_latency}]
+}
+puts [format "clock: %d trunk buffers before the lane pins, lane pins at %.1f ps, lane registers at %.1f ps" \
+    $lane_delays $lane_pins_mean $lane_target]
+
 dict for {column spine_net} $spine_taps {
     set pins [clock_sinks $spine_net]
     set spine_buffer [$block findInst clock_tree_spine$column]

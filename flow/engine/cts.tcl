@@ -28,7 +28,7 @@ foreach sdc $::env(FLOW_SDC) {
 
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1 > $results/reports/cts_latency_before_repair.txt
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

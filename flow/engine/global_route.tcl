@@ -28,7 +28,7 @@ report_corner_slacks "global route, before repair"
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/global_route_congestion_repaired.rpt

@@ -38,7 +38,7 @@ detailed_placement
 run_hook after_global_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

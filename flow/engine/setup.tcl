@@ -61,7 +61,16 @@ set clock_skew_target 40
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 20
 set clock_delay_limit 12
+# Lane pins may wait behind trunk buffers up to 8 ps short of their 270 ps,
+# which routing takes up
+set clock_lane_pin_limit 262
 set hold_margin 6
+
+# Setup is repaired against the lane's views, which put a lane's port
+# registers a few picoseconds away from where flat timing finds them (run j:
+# +2.8 ps by the views, -3.6 ps flat on a completion port), so the repairs
+# keep 10 ps in hand
+set setup_margin 10
 
 # Routing: M2 and M3 give up more of their tracks to the cells' pins, as in
 # the lane
