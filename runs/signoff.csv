@@ -7,15 +7,15 @@ lane,bench_idle_start_ns,9938
 lane,bench_intake_lines_per_kcycle,1000
 lane,bench_line_to_drain_cycles,291
 lane,bench_raw_intake_lines_per_kcycle,1000
-lane,cell_area_um2,5576.63
-lane,core_area_um2,22993.9
-lane,die_area_um2,23671.9
+lane,cell_area_um2,5515.31
+lane,core_area_um2,22236.4
+lane,die_area_um2,22903.3
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.005917
+lane,hold_slack_ns,0.005476
 lane,period_ns,1
-lane,power_mw,37.9933
-lane,setup_slack_ns,0.031809
+lane,power_mw,37.9581
+lane,setup_slack_ns,0.062988
 lane,synth_cells,25464
 lane,timed_endpoints,36684
-lane,wire_length_um,288876
+lane,wire_length_um,279828
