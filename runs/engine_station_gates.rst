@@ -25,14 +25,14 @@ Runs
 run       station gates, flow             flat WNS   flat hold  top late  skew    idle
 ========  ==============================  =========  =========  ========  ======  =======
 g         none (synthesis muxes)          +23.0 ps   +5.0 ps    pass      49.7    24.1%
-i         one gate per 553-bit entry      -40.6 ps   +10.7 ps   69.3 ps   104.7   11.9%
-j         gates of 32 bits                -3.6 ps    +23.7 ps   40.6 ps   72.9    not run
+i         one gate per 553-bit entry      -40.6 ps   +3.8 ps    69.3 ps   104.7   11.9%
+j         gates of 32 bits                -3.6 ps    SS +23.7   40.6 ps   72.9    not run
 k         gates of 16 bits                stopped after clock tree: columns later than j
 L         32 bits, lanes wait, margin     +1.0 ps    +5.9 ps    40.7 ps   75.6    12.6%
 ========  ==============================  =========  =========  ========  ======  =======
 
 Flat WNS is the slow corner's setup slack and flat hold the worst hold slack
-of either corner, both from ``scripts/engine_flat_timing.tcl`` with each
+of either corner (run j: the slow corner only), both from ``scripts/engine_flat_timing.tcl`` with each
 lane's netlist and parasitics. "Top late" is the latest top register after the
 mean of the lanes' registers (budget 40 ps) and skew the spread through the
 hierarchy (budget 100 ps), both from ``scripts/engine_flat_clock.tcl`` at the

@@ -56,7 +56,7 @@ engine_g_finish,"top, 18423 flops",finish,0,0,10.6,0,0,203513,102561,engine_full
 lane_m_route,"lane, depth 8, 7971 flops, frozen RTL, 436 rows",finish,0,0,5.9,0,0,11546,,lane_signoff_m.rst
 lane_m_signoff,"lane, depth 8, 7971 flops, frozen RTL, 436 rows",signoff,0,0,5.5,0,0,11546,31922,lane_signoff_m.rst
 engine_h_cts,"top, 18423 flops, frozen RTL, lane l",cts,0,0,6.0,,,,,engine_station_gates.rst
-engine_i_finish,"top, gate per 553-bit entry",finish,-40.6,-385.5,10.7,0,0,,,engine_station_gates.rst
-engine_j_finish,"top, station gates of 32 bits",finish,-3.6,-3.6,5.9,0,0,,,engine_station_gates.rst
+engine_i_finish,"top, gate per 553-bit entry",finish,-40.6,-385.5,3.8,0,0,,,engine_station_gates.rst
+engine_j_finish,"top, station gates of 32 bits",finish,-3.6,-3.6,,0,0,,,engine_station_gates.rst
 engine_k_groute,"top, station gates of 16 bits",global route,0,0,7.5,0,,,,engine_station_gates.rst
 engine_L_finish,"top, station gates of 32 bits, lanes wait",finish,0,0,5.9,0,0,196725,90782,engine_station_gates.rst
