@@ -99,8 +99,9 @@ layout checks name their run (records in the run folder).
      - medium
      - The core is sized as (1.15 times synthesized area plus 190 um2 plus
        macros) / 0.52, and 52% is judged on the routed lane.
-     - utilization check on each routed lane (50.5% in lane run l, open),
-       outline set at RTL freeze from lane run k
+     - utilization check on each routed lane (51.9% in lane run m,
+       passes), outline set from the routed area at the nearest row count
+       that the memories' pin grid allows
    * - R10
      - Root gate, two buffers, an inferred gate, a leaf buffer and about
        35 ps of wire make the lane's tree about 245 ps, over a 230 ps budget,
@@ -109,8 +110,8 @@ layout checks name their run (records in the run folder).
      - Budget split as 270 ps top, 290 ps lane and 35 ps margin. Inferred
        gates replace a tree level, and a lane tree trial comes before the
        top's tree.
-     - insertion delay and skew checks: lane 261.0 ps and 32.7 ps (lane run
-       k), 512.4 ps and 49.7 ps through the hierarchy (engine run f, flat)
+     - insertion delay and skew checks: lane 251.3 ps and 25.7 ps (lane run
+       m), 525.3 ps and 75.6 ps through the hierarchy (engine run L, flat)
    * - R11
      - The top's registered merge tree, skid buffers and repeaters for the
        512-bit broadcast make about 22,000 cells rather than 12,000, and the

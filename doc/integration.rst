@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The engine is one hard block, ``engine``, an estimated 752 x 313 um on ASAP7,
+The engine is one hard block, ``engine``, 806.058 x 360.720 um on ASAP7,
 with its eight lanes (``u_lane0`` to ``u_lane7``) placed inside it. It runs
 its core at 1.0 GHz on ``clk`` and its register bank at 100 MHz on ``pclk``.
 What it does at its ports and registers is in the Interface document. How it
@@ -95,7 +95,9 @@ analysed again.
 The 72 memories draw 137.6 mW at full rate (2.0 mW for each of the 64 256x64
 macros and 1.2 mW for each of the eight 256x32). Standard-cell power comes from
 the workload run of the testbench. Idle standard-cell power is held to 15% of
-full load, by clock gating alone.
+full load, by clock gating alone; the routed engine (run L) draws 12.5 mW of
+standard-cell power in the workload's idle window against 98.7 mW in its busy
+one (12.6%), at the typical corner.
 
 Scan hook-up
 ------------

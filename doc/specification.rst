@@ -413,7 +413,10 @@ lane, because with the gate closed its flops would see no edge.
 
 Synthesis infers further gates on register groups. Each takes the place of a
 tree level rather than adding one. All gates take ``scan_en`` on their test
-enable.
+enable. In the top, the entries of the write stations are gated in the RTL,
+one gate for each 32 bits of an entry, because their enable comes from a lane
+pin and synthesis leaves such an enable as a multiplexer. Without these gates
+the stations' 8,848 register bits took a clock edge in every idle cycle.
 
 In an idle lane only the always-on stage and the gate's clock input toggle.
 The idle limit (15% of full-load standard-cell power) leaves no room for an
@@ -468,7 +471,10 @@ to the spine centre. There it branches east and west to points 188 um away,
 and each of those branches again to two column taps 94 um on either side. Each
 tap is then 282 um of wire from the centre. It feeds the clock pins of the
 lanes above and below it, 40 um away, and the spine flops of its column
-through leaf buffers.
+through leaf buffers. A column whose spine flops come early is held back by
+delay buffers ahead of its leaf tree. Where a column comes late, the taps
+feed the lane pins through trunk buffers instead, as long as the lane pins
+stay within their 270 ps.
 
 ``pclk`` has a small separate tree at the west end, well inside the same
 caps. It needs no balance with ``clk``.
