@@ -2,18 +2,26 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-engine-early
+.PHONY: ci ci-function ci-engine-function ci-lane-function ci-engine-early
 
-ci: ci-function ci-lane ci-engine-early
+# The four parts share no files, so they run side by side: the engine's
+# function checks take longest and get the most cores
+ci:
+	$(MAKE) -j 4 --no-print-directory ci-engine-function ci-lane-function ci-lane ci-engine-early
+
+ci-function: ci-engine-function ci-lane-function
 
 # Bench, coverage and mutants of both levels. The lane is tested where it
 # stands in the engine, so its run repeats the engine's bench on u_lane0.
-ci-function:
+ci-engine-function:
 	mkdir -p $(CI)
-	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 4 \
+	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants -j 6 \
 	    --out $(CI)/engine_function > $(CI)/engine_function.log 2>&1 || \
 	    { tail -40 $(CI)/engine_function.log; exit 1; }
 	tail -4 $(CI)/engine_function.log
+
+ci-lane-function:
+	mkdir -p $(CI)
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 \
 	    --out $(CI)/lane_function > $(CI)/lane_function.log 2>&1 || \
 	    { tail -40 $(CI)/lane_function.log; exit 1; }
