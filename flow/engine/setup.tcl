@@ -66,11 +66,11 @@ set clock_delay_limit 12
 set clock_lane_pin_limit 262
 set hold_margin 6
 
-# Setup is repaired against the lane's views, which put a lane's port
-# registers a few picoseconds away from where flat timing finds them (run j:
-# +2.8 ps by the views, -3.6 ps flat on a completion port), so the repairs
-# keep 10 ps in hand
-set setup_margin 10
+# Setup is repaired against the lane's views and the flow's own extraction,
+# which read the port paths up to 18 ps better than sign-off does (run L:
+# +9.2 ps here, -8.4 ps at sign-off from wr_ready into the write port's
+# registers), so the repairs keep 30 ps in hand
+set setup_margin 30
 
 # Routing: M2 and M3 give up more of their tracks to the cells' pins, as in
 # the lane
