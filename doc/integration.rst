@@ -169,11 +169,14 @@ Known limits
 Status of the delivery
 ----------------------
 
-Both levels have a routed layout and a GDS from a first full pass, and the
-lane's views (LEF, Liberty for the slow, typical and fast corners, netlist
-and SPEF) are written from its routed layout. The lane rebuilt from the frozen
-RTL is signed off (SIGNOFF PASS), and no whole sign-off run of the top has
-finished, so the block is not signed off. The README gives
-each target against its measured figure and the run behind it, and the open
-items are listed with the sign-off configurations. The line-to-drain latency
-is 291 cycles (Specification, "Latencies").
+Both levels have a routed layout and a GDS, and the lane's views (LEF,
+Liberty for the slow, typical and fast corners, netlist and SPEF) are written
+from its routed layout, one corner a session. The lane is signed off (SIGNOFF
+PASS on lane run m). The top's whole sign-off run (engine run L) failed on
+setup at the slow corner, by 8.4 ps on the write-stream ready input, and on
+the static drop of VDD, 2.23% against 2%. The flow's next layout (run M)
+clears the setup miss in sign-off's own timing, but has not had a whole run,
+so the block is not signed off. The README gives each target against its
+measured figure and the run behind it, and the open items are listed with the
+sign-off configurations. The line-to-drain latency is 291 cycles
+(Specification, "Latencies").

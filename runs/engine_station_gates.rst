@@ -27,7 +27,7 @@ run       station gates, flow             flat WNS   flat hold  top late  skew  
 g         none (synthesis muxes)          +23.0 ps   +5.0 ps    pass      49.7    24.1%
 i         one gate per 553-bit entry      -40.6 ps   +3.8 ps    69.3 ps   104.7   11.9%
 j         gates of 32 bits                -3.6 ps    SS +23.7   40.6 ps   72.9    not run
-k         gates of 16 bits                stopped after clock tree: columns later than j
+k         gates of 16 bits                stopped    stopped    stopped   -       -
 L         32 bits, lanes wait, margin     +1.0 ps    +5.9 ps    40.7 ps   75.6    12.6%
 ========  ==============================  =========  =========  ========  ======  =======
 
@@ -99,8 +99,9 @@ budget serves, is 75.6 ps against 100. Run L is the layout for sign-off.
 What was not run
 ----------------
 
-* Idle power was not measured on run j, and run k was stopped after its
-  clock tree.
+* Idle power was not measured on run j. Run k was stopped after its
+  repair at global route, once its clock tree put the columns later than
+  run j's.
 * A tighter bound on the tree builder's skew (30 ps in place of 40), meant to
   pull in the late gated groups, was started and stopped before its clock
   tree, so it gave no figure.
