@@ -254,12 +254,14 @@ engine-own-checks:
 	echo "engine own checks: failed:$${failed:- none}; open in signoff/pending:$${open:- none}"; \
 	test -z "$$failed"
 
-# Sign-off of the whole top, after the lane's own. Only one whole sign-off may
-# run at a time on this machine, so it takes four jobs.
+# Sign-off of the whole top, after the lane's own. Its drc check holds 600
+# windows to the deck, over four hours on four jobs; on ten jobs the whole run
+# of run L took a little over three hours and under 29 GB. Only one whole
+# sign-off may run at a time on this machine.
 
 .PHONY: signoff-engine
 signoff-engine: $(ENGINE)/final.gds $(ENGINE)/engine.png
-	signoff run signoff/engine.toml -j 4 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
+	signoff run signoff/engine.toml -j 10 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
 	tail -n 3 $(ENGINE)/signoff.log
 	$(MAKE) engine-own-checks
 
