@@ -4,12 +4,13 @@ Engine: whole sign-off of run L
 ``signoff run signoff/engine.toml -j 10 --record`` ran whole on run L
 (``engine_station_gates.rst``): the top's synthesized netlist (40,970 cells,
 lanes as black boxes), its final DEF, and the GDS merged with lane run m's,
-with the lane taken by its LEF, its Liberty views for each corner and its
-own whole sign-off run (``lane_signoff_m.rst``). The configuration is that of
+with the lane taken by its LEF, its Liberty views for each corner and its own
+whole sign-off run (``lane_signoff_m.rst``). The configuration is that of
 commit 2bce5d2: bumps written again for the new die, and the idle-lane clock
-check as an extra bench. It ran for over three hours. Its drc check held 600 of the die's 2,997
-windows of 10 um to the deck in about 85 minutes on ten jobs, window cutting included, and the
-machine's memory in use stayed under 29 GB while this run was alone on it.
+check as an extra bench. It ran for about three and a half hours. Its drc
+check held 600 of the die's 2,997 windows of 10 um to the deck in about 85
+minutes on ten jobs, window cutting included, and the machine's memory in use
+stayed under 29 GB while this run was alone on it.
 
 The run fails on two items, setup at the slow corner in the functional mode
 and the static drop on VDD::

@@ -256,7 +256,7 @@ engine-own-checks:
 
 # Sign-off of the whole top, after the lane's own. Its drc check holds 600
 # windows to the deck, over four hours on four jobs; on ten jobs the whole run
-# of run L took a little over three hours and under 29 GB. Only one whole
+# of run L took about three and a half hours and under 29 GB. Only one whole
 # sign-off may run at a time on this machine.
 
 .PHONY: signoff-engine
