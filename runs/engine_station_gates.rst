@@ -5,8 +5,9 @@ Run g's own idle power check read 24.1% of full load against the limit of
 15%: the standard cells drew 27.7 mW in the workload's idle window against
 114.6 mW in its busy one. Of the idle figure, the top's registers took
 16.5 mW and its clock tree 10.6 mW. Synthesis had gated 5,135 of the top's
-18,423 register bits and left the enables of 8,848 as multiplexers, "with a
-late or untimed enable". Those are the sixteen two-entry queues of the write
+18,423 register bits and left the enables of 8,848 as multiplexers, since it
+judged those enables late or untimed (its log excerpt is in ``tools/logs``).
+Those are the sixteen two-entry queues of the write
 stations (2 x 553 bits for each lane), whose enable comes from a lane's
 ``wr_valid`` pin. With the lane's Liberty view read into synthesis in place of
 the black box, synthesis still left the same 8,848 bits ungated, so the fix
@@ -44,8 +45,8 @@ One gate per entry (run i)
 
 The gates cut the idle share to 11.9%, and synthesis of the top fell from
 58,385 to 40,689 cells. But the tree under each gate ran about 180 ps deep
-(CTS-0927: "reaches a clock gate ... 180.8 ps before its last register"), and
-the builder balanced the rest of each column to them. The top's registers
+(the tree builder reached the gates about 180 ps before their last
+register), and the builder balanced the rest of each column to them. The top's registers
 then came up to 69.3 ps after the lanes' mean, and the completion ports
 missed::
 
@@ -57,7 +58,7 @@ Gates of 32 and 16 bits (runs j and k)
 --------------------------------------
 
 With each entry split over eighteen gates of at most 32 bits, the gates were
-reached 108 ps before their last register and the spread fell to 72.9 ps.
+reached about 108 ps before their last register and the spread fell to 72.9 ps.
 The columns that hold most of the top's registers still came 16.2 and 26.8 ps
 after the lanes' registers, and the column balance of ``flow/engine/clock.tcl``
 could only delay a column that comes early. Gates of 16 bits (run k) made
