@@ -86,5 +86,12 @@ Run M is run L's flow with a setup margin of 30 ps in the repairs (commit
 after this record). Its own checks, flat: setup +23.3 ps at the slow corner,
 hold +5.9 ps at the fast one, the top's latest register 35.5 ps after the
 lanes' mean (budget 40, which run L missed by 0.7 ps), skew 68.4 ps, idle
-12.8%, and all 49 scan chains. Sign-off's own timing on run M alone (``--only parasitics,slack,electrical,corners``, still running when this was written) read +29.9 ps of setup at SS and +12.4 ps of hold at FF in the functional mode in its reports. No whole sign-off of run M has
+12.8%, and all 49 scan chains. Sign-off's own timing on run M alone (``--only
+parasitics,slack,electrical,corners``) passed slack on all 36 items (+29.9 ps
+of setup at SS, +12.4 ps of hold at FF in the functional mode) but failed the
+slew limit on four pins::
+
+    fail slew/func/SS: 4 pins over; worst rebuffer3188/A 0.3321 ns (at most 0.32), u_line_fanout.g_column[3].data_q[328]$_DFFE_PP_/SI 0.3257 ns (at most 0.32)
+
+ No whole sign-off of run M has
 run.
