@@ -31,9 +31,16 @@ The drop is the worst point of VDD, in lane 6, with the bumps written again
 for the smaller die; run g, on the larger die and its own bumps, passed. The
 grid and bump plan were not changed in this session.
 
-Checks that ended after this record was written (routing, levels, goals,
-faults, record) are in ``build/signoff/engine/report.json`` of that run and
-were not read here.
+The last lines of the run::
+
+    PASS  routing      6 of 6 items passed, 13779 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL engine (not signed off): 26 passed; failed: ir, slack; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Among its figures: 90,772 placed cells in the top, 2,569 mm of signal wire
+and no router violation, 326.2 mW for the workload (303.7 mW of it in the
+memories), and 244,608 logic cells over both levels.
 
 Results
 -------
@@ -66,6 +73,9 @@ exceptions     pass
 constrained    pass
 clocks         pass    16 items
 sdc            pass
+routing        pass    2,569 mm of signal wire, no router violation
+levels         pass    lane run m's whole run, on the same GDS and RTL
+goals          pass
 ir             fail    VDD 2.23% (15.6 mV) at lane 6 against 2%; VSS passes
 =============  ======  =========================================================
 
