@@ -1,7 +1,9 @@
 # Engine top level: shared logic and eight lanes
 kind = "block"
 kit = "asap7"
-cells = 24000
+# Planned size: twice the top's own synthesized count, about 41,000 cells as
+# restated in the Specification, "Size"
+cells = 82000
 
 [limits]
 ir_drop_pct = 2.0
@@ -79,3 +81,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_intake_lines_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: two rows of four lanes about the spine, 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 290800

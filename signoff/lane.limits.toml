@@ -1,6 +1,7 @@
 # Lane partition, placed eight times in the engine
 kind = "block"
 kit = "asap7"
+# Planned size: twice the lane's synthesized estimate of about 25,000 cells
 cells = 50000
 
 [limits]
@@ -29,3 +30,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_alloc_latency_cycles"
 max = 4
+
+# Outline at RTL freeze: 1.6:1 core at 52% of the routed cells, taps and memories
+[[goal]]
+figure = "die_area_um2"
+max = 22910
