@@ -1,7 +1,7 @@
 // Merge of the lanes' writes onto the 512-bit write stream.
 // Each column station buffers the lines of its two lanes and reports every line it takes. The centre keeps a count
-// of each column's lines and grants one column a cycle, round-robin, while the port register and the centre
-// register behind it can take the line, so a line on its way is always taken. The port stage marks, for each
+// of each column's lines and grants one column a cycle, round-robin, while the two-entry output queue can take the
+// line, so a line on its way is always taken. The port stage marks, for each
 // lane, the lines and the last lines of pages that leave on the write-stream handshake.
 module write_merge (
     input  logic              clk,
@@ -84,7 +84,7 @@ module write_merge (
     logic       room;
     logic       port_pop;
 
-    // Granted lines that have not left hold at most two places, the port and the centre register. A grant is
+    // Granted lines that have not left hold at most two places, the output queue's entries. A grant is
     // made against this cycle's handshake, so the merge keeps one line a cycle with a single spare place.
     assign room = (occupancy_q != 2'd2) | port_pop;
     assign grant_now = grant & {4{room}};
@@ -134,70 +134,65 @@ module write_merge (
         end
     end
 
-    // Centre register and port register
-    logic                   centre_valid_q;
-    logic [ENTRY_WIDTH-1:0] centre_q;
-    logic                   port_valid_q;
-    logic                   wr_valid_q;
-    logic [ENTRY_WIDTH-1:0] port_q;
-    logic                   port_free;
-    logic                   from_centre;
-    logic                   bypass;
-    logic                   centre_fill;
-    logic                   port_valid_next;
+    // Output queue
+    // Two entries, written in turn and read in turn. The write stream's ready
+    // moves only the pointers, the count and the valid register, because it
+    // arrives late and a 553-bit enable behind it missed setup (top run L).
+    // The grant's accounting above never lets a line arrive at a full queue.
+    logic [1:0][ENTRY_WIDTH-1:0] queue_q;
+    logic                        write_pointer_q;
+    logic                        read_pointer_q;
+    logic [1:0]                  queue_count_q;
+    logic [1:0]                  queue_count_next;
+    logic                        wr_valid_q;
+    logic [ENTRY_WIDTH-1:0]      head;
 
     assign port_pop = wr_valid_q & wr_ready;
-    assign port_free = ~port_valid_q | port_pop;
-    assign from_centre = port_free & centre_valid_q;
-    assign bypass = port_free & ~centre_valid_q & arrival_valid;
-    assign centre_fill = arrival_valid & ~bypass;
-    assign port_valid_next = port_free ? (from_centre | bypass) : 1'b1;
+    assign queue_count_next = queue_count_q + 2'(arrival_valid) - 2'(port_pop);
 
     always_ff @(posedge clk) begin
-        if (centre_fill) begin
-            centre_q <= arrival;
+        if (arrival_valid && !write_pointer_q) begin
+            queue_q[0] <= arrival;
+        end
+        if (arrival_valid && write_pointer_q) begin
+            queue_q[1] <= arrival;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!local_reset_n) begin
-            centre_valid_q <= 1'b0;
-            port_valid_q <= 1'b0;
+            write_pointer_q <= 1'b0;
+            read_pointer_q <= 1'b0;
+            queue_count_q <= '0;
         end else begin
-            centre_valid_q <= centre_fill | (centre_valid_q & ~from_centre);
-            port_valid_q <= port_valid_next;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (from_centre) begin
-            port_q <= centre_q;
-        end else if (bypass) begin
-            port_q <= arrival;
+            write_pointer_q <= write_pointer_q ^ arrival_valid;
+            read_pointer_q <= read_pointer_q ^ port_pop;
+            queue_count_q <= queue_count_next;
         end
     end
 
     // Port valid, cleared by the synchronized reset
     always_ff @(posedge clk) begin
-        wr_valid_q <= port_accept & port_valid_next;
+        wr_valid_q <= port_accept & (queue_count_next != '0);
     end
 
     always_ff @(posedge clk) begin
         if (checking && local_reset_n) begin
-            assert (!(centre_fill && centre_valid_q && !from_centre));
+            assert (!(arrival_valid && queue_count_q == 2'd2 && !port_pop));
         end
     end
 
+    assign head = queue_q[read_pointer_q];
     assign wr_valid = wr_valid_q;
-    assign wr_data = port_q[511:0];
-    assign wr_addr = port_q[551:512];
+    assign wr_data = head[511:0];
+    assign wr_addr = head[551:512];
 
     // Lines and last lines taken by the write stream
     logic [7:0] line_written_q;
     logic [7:0] last_written_q;
     logic [7:0] port_lane;
 
-    assign port_lane = 8'd1 << port_q[555:553];
+    assign port_lane = 8'd1 << head[555:553];
 
     always_ff @(posedge clk) begin
         if (!local_reset_n) begin
@@ -205,7 +200,7 @@ module write_merge (
             last_written_q <= '0;
         end else begin
             line_written_q <= port_pop ? port_lane : 8'd0;
-            last_written_q <= (port_pop & port_q[552]) ? port_lane : 8'd0;
+            last_written_q <= (port_pop & head[552]) ? port_lane : 8'd0;
         end
     end
 
