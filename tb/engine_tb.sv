@@ -757,6 +757,36 @@ module engine_tb;
     intake_pause = 0;
   endtask
 
+  // Every counter, with no page finished since the core's last reset
+  task automatic expect_fresh_counters(string when, longint lines_in, longint commands);
+    for (int lane = 0; lane < 8; lane++) begin
+      apb_expect(PAGES_DONE + 12'(4 * lane), '0, $sformatf("PAGES_DONE lane %0d %s", lane, when));
+      apb_expect(LINES_WRITTEN + 12'(4 * lane), '0, $sformatf("LINES_WRITTEN lane %0d %s", lane, when));
+    end
+    apb_expect(LINES_IN, 32'(lines_in), {"LINES_IN ", when});
+    apb_expect(COMMANDS, 32'(commands), {"COMMANDS ", when});
+  endtask
+
+  task automatic expect_bank_reset_values(string when);
+    apb_expect(LANE_ENABLE, '0, {"LANE_ENABLE ", when});
+    apb_expect(ERROR, '0, {"ERROR ", when});
+    for (int lane = 0; lane < 8; lane++)
+      apb_expect(LANE_BASE + 12'(4 * lane), '0, $sformatf("LANE_BASE %0d %s", lane, when));
+  endtask
+
+  // Each bit of ERROR clears alone, and a write of zeros clears none
+  task automatic clear_errors_one_by_one(logic [31:0] bits);
+    apb_expect(ERROR, expected_error, "ERROR before the clears");
+    apb_write(ERROR, '0);
+    apb_expect(ERROR, expected_error, "ERROR after writing zeros");
+    for (int bit_index = 0; bit_index < 24; bit_index++)
+      if (bits[bit_index]) begin
+        apb_write(ERROR, 32'd1 << bit_index);
+        expected_error[bit_index] = 0;
+        apb_expect(ERROR, expected_error, $sformatf("ERROR after clearing bit %0d", bit_index));
+      end
+  endtask
+
   // End of a run
   task automatic check_registers();
     logic [31:0] value;
@@ -801,6 +831,16 @@ module engine_tb;
     checking = 1;
     core_reset_entry = RESET_ENTRY_CYCLES;
     apb_reset_entry = RESET_ENTRY_CYCLES;
+    check_power_up_values();
+  endtask
+
+  task automatic check_power_up_values();
+    logic [31:0] value;
+    expect_bank_reset_values("after power-up");
+    apb_read(LANE_STATUS, value);
+    if (value[16:0] !== '0)
+      fail($sformatf("LANE_STATUS %h after power-up, want ENABLED 0, BUSY 0, CORE_RESET 0", value));
+    expect_fresh_counters("after power-up", 0, 0);
   endtask
 
   task automatic begin_run();
@@ -919,6 +959,8 @@ module engine_tb;
     wait_resolved(3, 100000);
 
     send_stray_lines();
+    wait_cycles(200);
+    clear_errors_one_by_one(32'h00FF_0000);
     check_registers();
   endtask
 
@@ -1029,6 +1071,13 @@ module engine_tb;
     check_first_transfer("held free", free_cycle[held_free]);
     if (stray_lane >= 0)
       expected_error[16 + stray_lane] = 1;
+
+    // The reset left no page behind: counters restart, and only the held command's lane is busy
+    expect_fresh_counters("after core reset", lines_in_count, commands_count);
+    apb_read(LANE_STATUS, value);
+    if (value[16:8] !== {1'b0, 8'(1 << lane_of(held_page))})
+      fail($sformatf("LANE_STATUS %h after core reset, want BUSY %h (the held command's lane) and CORE_RESET 0",
+                     value, 8'(1 << lane_of(held_page))));
     command_pause = 0;
     free_pause = 0;
 
@@ -1088,7 +1137,7 @@ module engine_tb;
       $display("access set up in the first cycle after presetn rose completed %0d cycles later", waited + 1);
     apb_psel <= 0;
     apb_penable <= 0;
-    apb_expect(LANE_BASE + 12'd12, 32'h0, "LANE_BASE 3 after APB reset");
+    expect_bank_reset_values("after APB reset");
     read_lines_in("LINES_IN after APB reset");
 
     wait_enabled(8'hFF, 8'h00);
