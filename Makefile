@@ -321,3 +321,4 @@ lane-check: $(LANE)/check_placed.pass
 ci-lane: lane-place lane-lec lane-early lane-check
 
 include ci.mk
+include flow/handoff.mk
