@@ -5,115 +5,140 @@ The engine is one hard block, ``engine``, 806.058 x 360.720 um on ASAP7,
 with its eight lanes (``u_lane0`` to ``u_lane7``) placed inside it. It runs
 its core at 1.0 GHz on ``clk`` and its register bank at 100 MHz on ``pclk``.
 What it does at its ports and registers is in the Interface document. How it
-is built and sized is in the Specification.
+is built and sized is in the Specification. Figures below name the run that
+measured them, and each run has a record in ``runs/``.
 
-Hand-off views
---------------
+The design is not signed off yet (see "Status of the delivery"), so the
+engine's views in the hand-off are still working copies.
 
-Every view is built by make from a clean checkout of the repository.
+Placement
+---------
 
-===========  ================================================================
-view         contents
-===========  ================================================================
-GDS          the engine with the eight lanes merged in
-LEF          the engine's abstract (outline, pins, blockages), and the lane's
-Liberty      the engine's timing model at the slow, typical and fast corners
-netlist      the routed Verilog netlist of the engine and of the lane, with
-             scan stitched
-SPEF         parasitics of the engine and of the lane at each corner, the
-             lane's to be read once for each of its eight instances
-SDC          the engine's constraints in the functional mode (``func``) and
-             the shift mode (``shift``)
-===========  ================================================================
+The outline is a plain rectangle with two rows of four lanes about a
+horizontal spine 110.16 um high (y = 125.28 to 235.44 um). All signal pins
+are on the south and west edges, and the north and east edges have none.
+The engine should sit with its south edge towards the memory side of the
+expander and its west edge towards the host and the tiering engine.
 
-Clocks and resets
------------------
+It may be placed in R0, MX, MY or R180. A quarter turn would put every
+layer's wires across its routing direction, the M8 and M9 straps included,
+so R90 and its mirrors are not allowed.
 
-===========  ===========================  ===================================
-port         clock or reset               requirement
-===========  ===========================  ===================================
-``clk``      core clock, 1.0 GHz          enters at the centre of the south
-                                          edge
-``pclk``     APB clock, 100 MHz,          enters on the west edge
-             asynchronous to ``clk``
-``rst_n``    core reset, active low,      held for at least 8 ``clk``
-             asynchronous                 cycles with ``clk`` running
-``presetn``  APB reset, active low,       held for at least 8 ``pclk``
-             asynchronous                 cycles with ``pclk`` running
-===========  ===========================  ===================================
+The engine routes its signals on M1 to M7 over its whole area and keeps M8
+and M9 for its grid. Its abstract obstructs M1 to M7 over the whole outline
+but at the signal pins, and leaves M8 and M9 open but for the supply straps,
+which are its VDD and VSS pins. The chip routes around the engine below M8.
 
-In the shift mode both clocks run at 100 MHz. The insertion delay from the
-``clk`` pin to the engine's flops and memories is at most 595 ps at the slow
-corner, with at most 100 ps of skew. The chip's tree should be balanced
-against the latency in the engine's Liberty view. The engine is timed with
-30 ps of setup and 10 ps of hold uncertainty on ``clk``, which must cover the
-chip's jitter.
+Pins as placed in run L (from the engine's abstract):
 
-Each reset can be applied alone. Both resets are synchronized inside the
-engine, so they need no timing relation to the clocks or to each other. What
-each does is in the Interface, "Reset of one domain alone".
+==================================  =====  =====  ======  ===================
+interface                           pins   edge   layers  position
+==================================  =====  =====  ======  ===================
+intake                              517    south  M7      x = 331.2 to 463.6
+write stream                        554    south  M7      x = 265.7 to 539.6
+``clk``                             1      south  M7      x = 403.1
+command, completion, freed slot,    114    west   M4, M6  y = 162.8 to 197.9
+``rst_n``
+APB, ``pclk``, ``presetn``, scan    85     west   M4, M6  y = 198.1 to 233.1
+chain 48
+scan chains 0 to 47, ``scan_en``    97     west   M4, M6  y = 127.4 to 162.6
+==================================  =====  =====  ======  ===================
 
-Pins and port budgets
----------------------
+The south pins take the middle 274 um of the edge, one on every fourth M7
+track, with ``clk`` at the centre below the channel between lanes 5 and 6.
+The west pins stay within the height of the spine, in three bands.
 
-===================================  =====  =========  ==========  ===========
-interface                            pins   edge       layers      budget
-===================================  =====  =========  ==========  ===========
-intake                               517    south      M7          400 ps
-write stream                         554    south      M7          450 ps
-command                              13     west       M4, M6      550 ps
-completion                           66     west       M4, M6      550 ps
-freed slot                           34     west       M4, M6      550 ps
-APB                                  81     west       M4, M6      4.5 ns
-scan (shift mode)                    99     west       M4, M6      4.5 ns
-``clk``                              1      south      M7
-``pclk``, ``rst_n``, ``presetn``     3      west       M4, M6
-===================================  =====  =========  ==========  ===========
-
-The budget is the time that the chip may use outside the engine, as input
-delay and as output delay. It counts from the mean clock arrival at the
-engine's port registers. Minimum delays are 0, so the engine holds any signal
-that changes no earlier than that clock edge. The engine is timed with a
-BUFx4 cell driving each input and 5 fF on each output. The south pins sit in
-the middle 274 um of the edge, and the west pins within the 80 um
-of the engine's central spine.
-
-The engine uses M1 to M7 for signals and M8 and M9 for its grid over its whole
-area, so the chip routes around it.
-
-Power hook-up
--------------
+Power
+-----
 
 The engine has one supply (``VDD``, ``VSS``) with no switching or retention.
-Its grid ends in M8 and M9 straps across the die, and it expects to be fed by
-bumps directly above it, on a 50 um pitch for each rail with 16 um pads (about
-90 bumps a rail). The static drop was budgeted as 3% from the bumps down (1.0%
-inside a lane and 2.0% in the top), so the package's drop comes on top. If the
-chip feeds the engine from its own grid instead, the top's share has to be
+Its grid ends in M8 and M9 straps across the whole die, 1.6 um wide, with
+each rail's straps 8 um apart and VDD and VSS alternating, so that a 16 um
+pad lands on two straps of its own rail. It expects to be fed by bumps
+directly above it.
+
+The drop analysis assumed this bump pattern, as ``scripts/engine_bumps.py``
+writes it into the sign-off configuration of the top for the run L die:
+
+=========================  ============================================
+item                       value
+=========================  ============================================
+pad                        16 um, on M9
+pitch of each rail         50 um
+array                      32 columns 25 um apart from x = 15.53 um,
+                           7 rows 50 um apart from y = 30.36 um
+rails                      VDD and VSS alternate along a row, and each
+                           row starts with the other rail
+bumps                      112 for VDD, 112 for VSS
+=========================  ============================================
+
+The workload of the testbench drew 326.2 mW in run L's sign-off, 303.7 mW of
+it in the eight lanes (37.96 mW each, as in lane run m's own sign-off). The
+memories count at the figures that the requirements give for full rate.
+Every rail carries the same current. At the 0.7 V of the drop analysis
+(15.6 mV is 2.23% in run L) that is about 466 mA on each of VDD and VSS.
+
+The static drop is budgeted as 3% from the bumps down, 1.0% inside a lane
+and 2.0% in the top. Lane run m measured 0.26% and engine run L 2.23%, which
+misses the top's share. Together they take 2.49%, so 0.51% of the 3% is
+left for the chip if it holds the engine to 3% at the cells. The package and
+the chip's own bumps are outside that budget. If the chip feeds the engine
+from its own grid instead of bumps above it, the top's share has to be
 analysed again.
 
-The 72 memories draw 137.6 mW at full rate (2.0 mW for each of the 64 256x64
-macros and 1.2 mW for each of the eight 256x32). Standard-cell power comes from
-the workload run of the testbench. Idle standard-cell power is held to 15% of
-full load, by clock gating alone; the routed engine (run L) draws 12.5 mW of
-standard-cell power in the workload's idle window against 98.7 mW in its busy
-one (12.6%), at the typical corner.
+Clock
+-----
 
-Scan hook-up
-------------
+``clk`` enters at the centre of the south edge on M7 and ``pclk`` on the
+west edge on M4. In the shift mode both clocks run at 100 MHz.
 
-The engine has full scan with 49 chains on ``scan_in[48:0]`` and
-``scan_out[48:0]``, enabled by ``scan_en``. Chains 0 to 47 are clocked by
-``clk`` and chain 48 by ``pclk``, and none holds more than 2,000 flops. Both
-clocks shift at 100 MHz. Every scan flop inverts, so a chain of odd length
-returns its input inverted. ``scan_en`` must be 0 in functional operation.
-The chain lengths come with the netlist. Chain 48 must not be joined to a
-``clk`` chain without a lockup stage.
+====================================  =========  ===============================
+item                                  limit      measured
+====================================  =========  ===============================
+insertion from ``clk``, slow corner   595 ps     519.0 ps (engine run M, flat)
+skew over both levels, slow corner    100 ps     68.4 ps (engine run M, flat)
+``clk`` at the lanes' clock pins      270 ps     250.1 ps (engine run M, flat)
+top registers after the lanes' mean   40 ps      35.5 ps (engine run M, flat)
+====================================  =========  ===============================
 
-Software sequences
-------------------
+The insertion is what the chip's memory fabric has to balance against. The
+engine's Liberty views carry the tree's real latency in their clock arcs, so
+a chip tree built against them sees it. With the netlist and SPEF instead,
+the hand-off SDC of each corner gives the arrival at the register that the
+port budgets count from, in a comment near its top. The engine is timed with
+30 ps of setup and 10 ps of hold uncertainty on ``clk`` and ``pclk``, which
+must cover the chip's jitter.
 
-Bring-up, after both resets:
+Resets
+------
+
+Each reset is asynchronous, active low, and taken into its own domain by a
+two-flop synchronizer, so neither needs a timing relation to the clocks or to
+the other reset. Each must be held for at least 8 cycles of its own clock with
+that clock running.
+
+===========  ======================================================
+reset alone  effect
+===========  ======================================================
+``rst_n``    every page in flight is lost, the queues and free
+             lists are emptied, the registers keep their values and
+             the counters restart at 0
+``presetn``  every enable and base reads 0, the lanes finish the
+             pages that they had started and complete the others
+             as "disabled"
+===========  ======================================================
+
+At power-up the two can be released in either order. After an APB reset
+every enable reads 0, so no lane starts before software enables it. An APB
+access may start in the first ``pclk`` cycle after ``presetn`` rises. The
+core is out of reset when ``CORE_RESET`` in ``LANE_STATUS`` reads 0. The
+details of each reset alone are in the Interface, "Reset of one domain
+alone".
+
+Bring-up
+--------
+
+After both resets:
 
 1. Write ``LANE_BASE`` for each lane that will be used.
 2. Set those lanes' bits in ``LANE_ENABLE``.
@@ -123,35 +148,151 @@ Bring-up, after both resets:
    ``FREE_DISABLED``.
 5. Send commands, each followed by its page's 64 lines.
 
-Base change of lane ``L``:
+To disable lane ``L`` and enable it again, for instance to change its base:
 
 1. Clear bit ``L`` of ``LANE_ENABLE``. Pages that the lane has started finish
    with the old base, and the others complete as "disabled" and must be sent
    again.
-2. Wait until ``ENABLED`` bit ``L`` reads 0. The lane's free lists are then
-   empty.
-3. Write ``LANE_BASE`` ``L``, set bit ``L`` of ``LANE_ENABLE`` and wait for
-   ``ENABLED`` bit ``L`` to read 1.
+2. Wait until ``ENABLED`` and ``BUSY`` bit ``L`` read 0. The lane's free
+   lists are then empty.
+3. Write ``LANE_BASE`` ``L`` if it changes, set bit ``L`` of
+   ``LANE_ENABLE`` and wait for ``ENABLED`` bit ``L`` to read 1.
 4. Supply the lane's free slots again.
 
 A base or enable write made too early completes with ``apb_pslverr`` and
 changes nothing, so software can check each write's response.
 
-After a core reset, every page in flight is lost. The host abandons each page
-that it had started and stops sending its lines (any that still arrive are
-dropped and set ``LINE_DROPPED``). Once ``CORE_RESET`` reads 0 and the enabled
-lanes show ``ENABLED`` again, it supplies the free slots again and resends the
-pages with new commands. The registers keep their values, and the counters
-restart at 0.
+After a core reset, the host abandons each page that it had started and
+stops sending its lines (any that still arrive are dropped and set
+``LINE_DROPPED``). Once ``CORE_RESET`` reads 0 and the enabled lanes show
+``ENABLED`` again, it supplies the free slots again and resends the pages
+with new commands. After an APB reset, software waits until every
+``ENABLED`` bit reads 0, then repeats the bring-up and resends the
+"disabled" pages.
 
-After an APB reset, every enable and base reads 0. The lanes finish the pages
-that they had started with their captured bases and complete the others as
-"disabled". Software waits until every ``ENABLED`` bit reads 0, then repeats
-the bring-up and resends the "disabled" pages.
+Scan
+----
 
-Known limits
+The engine has full scan with 49 chains on ``scan_in[48:0]`` and
+``scan_out[48:0]``, enabled by ``scan_en``. Chains 0 to 47 are clocked by
+``clk``, each through one of the lanes' own chains (six a lane). Chain 48 is clocked
+by ``pclk``. In run L the longest chain holds 1,708 flops against a limit of
+2,000, and all 49 shift through (engine run L, scan shift script).
+
+The shift mode is ``scan_en`` at 1 with both clocks at 100 MHz, and its
+constraints are the hand-off SDC ``engine_shift_*``. ``scan_en`` must be 0
+in functional operation. Every scan flop inverts, so a chain of odd length
+returns its input inverted. Chain 48 must not be joined to a ``clk`` chain
+without a lockup stage. The order of every chain can be traced in the netlist.
+
+Port budgets
 ------------
 
+The budget is the time that the chip may use outside the engine, as input
+delay and as output delay, counted from the mean clock arrival at the
+engine's port registers. Minimum delays are 0, so the engine holds any signal
+that changes no earlier than that clock edge. Every input is timed as driven
+by a ``BUFx4_ASAP7_75t_R`` and every output with a 5 fF load.
+
+============================================  ==========  =========  ===========
+ports                                         functional  shift      clock
+============================================  ==========  =========  ===========
+intake (``in_*``)                             400 ps      400 ps     ``clk``
+write stream (``wr_*``)                       450 ps      450 ps     ``clk``
+command, completion, freed slot               550 ps      550 ps     ``clk``
+scan chains 0 to 47, ``scan_en``              550 ps      4.5 ns     ``clk``
+APB (``apb_*``), scan chain 48                4.5 ns      4.5 ns     ``pclk``
+``rst_n``                                     1 ns        1 ns       ``clk``
+``presetn``                                   10 ns       10 ns      ``pclk``
+============================================  ==========  =========  ===========
+
+The two resets are bounded only from the pin to the first synchronizer stage,
+to one functional period of their clock, and have no hold check.
+
+The project's SDC places these budgets against the mean arrival through
+procedures that the sign-off command installs. The hand-off SDC has them
+resolved for each corner into plain delays from the clock's edge, in ps: the
+budget plus the arrival at the reference register for an input, and the
+budget less it for an output. An output delay can therefore be negative.
+
+Memories
+--------
+
+Each lane holds eight ``fakeram_256x64`` and one ``fakeram7_256x32`` of the
+new release, 72 macros in the engine. The release withdraws the 256x128
+single-port shape (``fakeram_256x128``), which the build removes from its copy
+of the kit. No netlist at either level instantiates it (lane run m, engine
+run L), and the checks of both levels fail if one does.
+
+The memories come with a typical timing view only. The lane times them with
+a 10% derate each way at every corner, and every figure that rests on this
+at the slow and fast corners is an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff`` from the finished
+lane and engine, and then runs the checks below. Each view has a target of
+its own. The run and commit columns are filled in from the run that builds
+the release.
+
+=======  ======  ========================  ===================  ==============================  ========================================
+view     level   corner or mode            target               file                            run, commit
+=======  ======  ========================  ===================  ==============================  ========================================
+GDS      lane                              ``handoff-gds``      ``gds/lane.gds``                lane run m (signed off)
+GDS      engine  lanes merged in           ``handoff-gds``      ``gds/engine.gds``              not yet built from a signed-off database
+LEF      lane                              ``handoff-lef``      ``lef/lane.lef``                lane run m (signed off)
+LEF      engine                            ``handoff-lef``      ``lef/engine.lef``              not yet built from a signed-off database
+Liberty  lane    slow, typical, fast       ``handoff-lib``      ``lib/lane_CORNER.lib``         lane run m (signed off)
+Liberty  engine  slow, typical, fast       ``handoff-lib``      ``lib/engine_CORNER.lib``       not yet built from a signed-off database
+netlist  lane    with scan                 ``handoff-netlist``  ``netlist/lane.v``              lane run m (signed off)
+netlist  engine  with scan                 ``handoff-netlist``  ``netlist/engine.v``            not yet built from a signed-off database
+SPEF     lane    slow, typical, fast       ``handoff-spef``     ``spef/lane_CORNER.spef``       lane run m (signed off)
+SPEF     engine  slow, typical, fast       ``handoff-spef``     ``spef/engine_CORNER.spef``     not yet built from a signed-off database
+SDC      lane    func, shift, each corner  ``handoff-sdc``      ``sdc/lane_MODE_CORNER.sdc``    lane run m (signed off)
+SDC      engine  func, shift, each corner  ``handoff-sdc``      ``sdc/engine_MODE_CORNER.sdc``  not yet built from a signed-off database
+=======  ======  ========================  ===================  ==============================  ========================================
+
+The lane's SPEF is read once for each of its eight instances, by path. ASAP7
+has one set of extraction rules, so the three corners of a level are the
+same extraction, each written for its own corner.
+
+Each Liberty view is written in a session with its corner alone, from the
+functional SDC without its driving cell, with scan paths timed and the clock
+trees' real latency in the clock arcs. Its library comment says whether it
+is an estimate: the slow and fast views rest on the memories' typical view.
+The model leaves out the SDC's exceptions written with ``-to``, which are the
+bounds between ``clk`` and ``pclk``. No port arc crosses the clocks (in the
+views of run L every port but ``scan_en`` relates to one clock alone), so no
+arc is changed.
+
+``make handoff-check`` runs two checks, and fails if either fails:
+
+* ``scripts/check_views.py`` holds the LEF's signal pins to the netlist's
+  ports with their directions, requires VDD and VSS as supply pins, requires
+  a GDS label for every LEF pin and no other, each lying on one of its pin's
+  shapes, and holds every Liberty view's pins to the LEF's, at both levels.
+  It was seen to fail on a copy of the engine's LEF with ``in_data[5]``
+  renamed ``in_data_5`` (the pin is reported missing from the netlist, the
+  GDS and every Liberty view), and on a copy with ``cmd_valid`` moved to the
+  east edge (its GDS label lies off the pin).
+* ``scripts/handoff_sdc_compare.py`` times each level, mode and corner with
+  the project's SDC and with its hand-off copy, on the finished netlist and
+  its parasitics, and compares the worst setup and hold slacks. Paths from
+  the inputs must agree within 0.05 ps. Paths to the outputs may read less
+  slack under the hand-off copy, never more, by at most the reference
+  register's spread from early to late arrival: the timer gives them a clock
+  reconvergence credit against the reference register that a plain delay
+  cannot carry.
+
+Estimates and known limits
+--------------------------
+
+* The slow and fast Liberty views of both levels, and every slow or fast
+  timing figure, rest on the memories' typical view (see "Memories").
+* The engine's Liberty views time the lanes through the lane's own Liberty
+  views, not its netlist. The project's flat timing covers the paths across
+  the lane boundary.
 * The intake carries one line a cycle only when consecutive lines rotate over
   at least four lanes. One lane alone takes a line every four cycles.
 * Each lane keeps at most 32 free slots for each class. A further free is
@@ -169,14 +310,12 @@ Known limits
 Status of the delivery
 ----------------------
 
-Both levels have a routed layout and a GDS, and the lane's views (LEF,
-Liberty for the slow, typical and fast corners, netlist and SPEF) are written
-from its routed layout, one corner a session. The lane is signed off (SIGNOFF
-PASS on lane run m). The top's whole sign-off run (engine run L) failed on
+The lane is signed off (SIGNOFF PASS on lane run m), and its views are
+written from that run. The top's whole sign-off run (engine run L) failed on
 setup at the slow corner, by 8.4 ps on the write-stream ready input, and on
 the static drop of VDD, 2.23% against 2%. The flow's next layout (run M)
-clears the setup miss in sign-off's own timing, but has not had a whole run,
-so the block is not signed off. The README gives each target against its
-measured figure and the run behind it, and the open items are listed with the
-sign-off configurations. The line-to-drain latency is 291 cycles
-(Specification, "Latencies").
+clears the setup miss in sign-off's own timing but misses its slew limit on
+four pins and has had no whole run. The engine's views are therefore not yet
+built from a signed-off database. The README gives each target against its
+measured figure and the run behind it, and the open items are listed with
+the sign-off configurations.
