@@ -292,10 +292,11 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png
 	tail -n 3 $(LANE)/signoff.log
 	$(MAKE) lane-own-checks
 
-# Both levels, the lane first, since the top's levels check reads the lane's
-# whole run
+# Both levels. The top's levels check reads the lane's whole run, so the
+# top's sign-off waits for it, but the top's layout is built beside it.
 .PHONY: signoff
-signoff: signoff-lane
+signoff:
+	$(MAKE) -j 2 signoff-lane engine-layout
 	$(MAKE) signoff-engine
 
 # Targets

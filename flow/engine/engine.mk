@@ -145,10 +145,21 @@ $(ENGINE)/6_repair.odb: $(ENGINE)/repair.inputs
 	$(ENGINE_PNR_ENV) FLOW_CORNERS="slow fast" \
 	    $(call PNR_RUN,$(ENGINE)/repair.record.json,flow/engine/repair.tcl) > $(ENGINE)/repair.log 2>&1
 
+# ECO round on the routed database for the last slew, load, setup and hold
+# misses
+
+$(ENGINE)/eco.inputs: $(ENGINE)/6_repair.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/6_repair.odb flow/engine/eco.tcl $(ENGINE_LATE_FILES) $(ENGINE_FLOW)
+
+$(ENGINE)/7_eco.odb: $(ENGINE)/eco.inputs
+	@echo "engine ECO round, log in $(ENGINE)/eco.log"
+	$(ENGINE_PNR_ENV) FLOW_CORNERS="slow fast" \
+	    $(call PNR_RUN,$(ENGINE)/eco.record.json,flow/engine/eco.tcl) > $(ENGINE)/eco.log 2>&1
+
 # Finished layout: netlist, DEF, parasitics, and the GDS with the routed lanes
 
-$(ENGINE)/finish.inputs: $(ENGINE)/6_repair.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/6_repair.odb flow/engine/finish.tcl $(ENGINE_LATE_FILES) $(ENGINE_FLOW)
+$(ENGINE)/finish.inputs: $(ENGINE)/7_eco.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/7_eco.odb flow/engine/finish.tcl $(ENGINE_LATE_FILES) $(ENGINE_FLOW)
 
 $(ENGINE)/final.def: $(ENGINE)/finish.inputs
 	@echo "engine finish, log in $(ENGINE)/finish.log"
@@ -255,20 +266,21 @@ engine-own-checks:
 	test -z "$$failed"
 
 # Sign-off of the whole top, after the lane's own. Its drc check holds 600
-# windows to the deck, over four hours on four jobs; on ten jobs the whole run
-# of run L took about three and a half hours and under 29 GB. Only one whole
-# sign-off may run at a time on this machine.
+# windows to the deck. Only one whole sign-off may run at a time on this
+# machine.
 
-.PHONY: signoff-engine
-signoff-engine: $(ENGINE)/final.gds $(ENGINE)/engine.png
-	signoff run signoff/engine.toml -j 10 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
+.PHONY: engine-layout signoff-engine
+engine-layout: $(ENGINE)/final.gds $(ENGINE)/engine.png
+
+signoff-engine: engine-layout
+	signoff run signoff/engine.toml -j 12 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
 	tail -n 3 $(ENGINE)/signoff.log
 	$(MAKE) engine-own-checks
 
 # Targets
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-global-route engine-route \
-    engine-repair engine-finish engine-gds engine-early engine-check ci-engine
+    engine-repair engine-eco engine-finish engine-gds engine-early engine-check ci-engine
 
 engine-synth: $(ENGINE)/synth.v
 engine-floorplan: $(ENGINE)/1_floorplan.odb
@@ -277,6 +289,7 @@ engine-cts: $(ENGINE)/3_cts.odb
 engine-global-route: $(ENGINE)/4_global_route.odb
 engine-route: $(ENGINE)/5_route.odb
 engine-repair: $(ENGINE)/6_repair.odb
+engine-eco: $(ENGINE)/7_eco.odb
 engine-finish: $(ENGINE)/final.def
 engine-gds: $(ENGINE)/final.gds
 engine-early: $(ENGINE)/early.pass

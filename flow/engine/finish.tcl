@@ -5,7 +5,7 @@ source flow/setup.tcl
 source flow/engine/lane_views.tcl
 source flow/engine/report.tcl
 
-read_db $results/6_repair.odb
+read_db $results/7_eco.odb
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
@@ -36,4 +36,5 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $results/reports/
 report_clock_skew -include_internal_latency -digits 1 > $results/reports/final_skew.txt
 report_clock_latency -include_internal_latency -digits 1 > $results/reports/final_latency.txt
 report_corner_slacks final
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_design_area

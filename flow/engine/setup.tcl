@@ -75,4 +75,18 @@ set setup_margin 30
 # Routing: M2 and M3 give up more of their tracks to the cells' pins, as in
 # the lane
 set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Fill: decap cells first, then plain fillers. Routing keeps off M1, so the
+# decaps' M1 shapes meet no signal wire. The spine is four fifths empty, and
+# with plain fillers alone it held 2.5 million fill cells, which made the
+# database 670 MB.
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# ECO round: slew and load repaired with 10% in hand
+set eco_slew_margin 10
+set eco_cap_margin 10
