@@ -319,8 +319,8 @@ hold at FF, within 20 ps of failing              665     +0.6    +2.4    +3.1
 hold at FF, within 20 ps of failing (shift)      6,196   +0.5    +1.7    +4.3
 ===============================================  ======  ======  ======  =======
 
-Only the inputs of ``clk`` read better in the flow. The largest gaps lie far
-from failing: +39.0 ps on ``in_data[273]`` (252.6 ps of slack at sign-off) and
+Near failing, only the setup of the inputs of ``clk`` reads better in the
+flow by more than a few ps. The largest gaps lie far from failing: +39.0 ps on ``in_data[273]`` (252.6 ps of slack at sign-off) and
 +22.0 ps on a write station fed by lane 7's ``wr_data`` (379.1 ps). Register
 paths read worse in the flow wherever they come near failing (all 30 within
 100 ps, by 12.4 to 19.7 ps). Outputs read much worse, because they are
