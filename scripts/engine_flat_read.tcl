@@ -1,8 +1,12 @@
-# Flat timing session of the engine at one corner: the top's and the lanes'
-# final netlists, the kit's cells and memories, each lane copy with the lane's
-# parasitics by its path
+# Flat timing session of the engine at one corner and in one mode: the top's
+# and the lanes' final netlists, the kit's cells and memories, each lane copy
+# with the lane's parasitics by its path
 
 set corner $::env(FLAT_CORNER)
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "flat: unknown mode $mode"
+}
 set platform $::env(PLATFORM_DIR)
 foreach name {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF} {
     if {![file exists $::env($name)]} {
@@ -43,7 +47,7 @@ foreach lane $lanes {
 # Constraints after the parasitics, since port budgets count from the
 # built tree's mean arrival
 set ::clock_tree_built 1
-read_sdc constraints/engine_func.sdc
+read_sdc constraints/engine_$mode.sdc
 
 # The memories have one typical view, so they take the lane's wider derate
 set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]

@@ -1,5 +1,5 @@
 # Worst setup and hold slack across the lane boundary and inside the lanes,
-# timed flat at one corner; fails on a negative slack
+# timed flat at one corner in one mode; fails on a negative slack
 
 source scripts/engine_flat_read.tcl
 
@@ -20,16 +20,17 @@ foreach {check delay} {setup max hold min} {
         }
     }
     if {$worst eq ""} {
-        error "flat: no $check paths at the $corner corner"
+        error "flat: no $check paths at the $corner corner in mode $mode"
     }
     set state [expr {$worst < 0 ? "FAIL" : "pass"}]
     if {$worst < 0} {
         set failed 1
     }
-    puts [format "FIGURE engine_flat_%s_%s_ps %.1f" $check $corner $worst]
-    puts [format "flat timing %s %s: worst slack %.1f ps at %s, tns %.1f ps  %s" $corner $check $worst $endpoint \
+    set key [expr {$mode eq "func" ? "" : "${mode}_"}]
+    puts [format "FIGURE engine_flat_%s%s_%s_ps %.1f" $key $check $corner $worst]
+    puts [format "flat timing %s %s %s: worst slack %.1f ps at %s, tns %.1f ps  %s" $mode $corner $check $worst $endpoint \
         [expr {[sta::total_negative_slack_cmd $delay] * 1e12}] $state]
 }
 if {$failed} {
-    error "flat timing $corner: negative slack"
+    error "flat timing $mode $corner: negative slack"
 }

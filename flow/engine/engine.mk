@@ -200,6 +200,15 @@ $(ENGINE)/checks/flat_timing_%.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_t
 	grep -h "^flat\|FIGURE" $(@D)/flat_timing_$*.log
 	touch $@
 
+$(ENGINE)/checks/flat_shift_%.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_timing.tcl constraints/engine_shift.sdc
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call ENGINE_FLAT_ENV,$*) FLAT_MODE=shift FLAT_REPORT=$(@D)/flat_shift_$* \
+	    $(call PNR_SCRIPT,scripts/engine_flat_timing.tcl) > $(@D)/flat_shift_$*.log 2>&1 \
+	    || { grep -h "^flat\|FIGURE\|Error" $(@D)/flat_shift_$*.log; exit 1; }
+	grep -h "^flat\|FIGURE" $(@D)/flat_shift_$*.log
+	touch $@
+
 $(ENGINE)/checks/flat_clock.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_clock.tcl
 	@mkdir -p $(@D)
 	rm -f $@
@@ -250,7 +259,17 @@ $(ENGINE)/checks/idle_power.pass: $(ENGINE)/checks/power/windows.env scripts/eng
 	grep -h "^power\|FIGURE" $(@D)/idle_power.log
 	touch $@
 
+# Four-state run of the RTL from an all-unknown start through its resets
+
+$(ENGINE)/checks/reset_x.pass: scripts/check_reset_x.py tests/reset_x_tb.sv designs/engine.json \
+    $(ENGINE_RTL)
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/check_reset_x.py --simulator $(ENGINE_SIMULATE) --out $(@D)/reset_x
+	touch $@
+
 ENGINE_CHECKS := engine_flat_timing_slow:flat_timing_slow engine_flat_timing_fast:flat_timing_fast \
+    engine_flat_shift_slow:flat_shift_slow engine_flat_shift_fast:flat_shift_fast engine_reset_x:reset_x \
     engine_clock:flat_clock engine_idle_power_pct:idle_power engine_slvt_pct:slvt \
     engine_withdrawn:withdrawn engine_scan_shift:scan_shift
 
