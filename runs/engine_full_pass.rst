@@ -65,10 +65,10 @@ Spine height
 
 Run c had the 80 um spine of the first placements. Its global route asked
 for far more horizontal tracks over the spine's centre than it has, since
-no horizontal layer crosses a lane::
-
-    [INFO GRT-9010] 166848 gcell edges exceed the adjusted capacity by 280168 tracks; all have free tracks.
-    [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 145% near (369.4, 207.5) um.
+no horizontal layer crosses a lane. The global router reported 166,848
+gcell edges over their adjusted capacity, by 280,168 tracks in all, and 8%
+of the die asking for more than detailed routing can fill, up to 145% near
+(369.4, 207.5) um.
 
 The overflow lay between x = 350 and 525 um over the whole height of the
 spine, where the write legs meet the final merge node and the intake and

@@ -75,10 +75,10 @@ We took the trial on through ``flow/route.tcl`` and ``flow/finish.tcl``
 outside make, without the end-of-run checks, to try the rest of the flow
 library. Global routing ended with 74 gcell edges over their adjusted
 capacity, every one with free tracks left, and the repair on its parasitics
-closed the memory paths::
+closed the memory paths. The router reported 74 gcell edges over capacity
+by 84 tracks and no detailed routing violation, and the extracted timing at
+the slow and fast corners read::
 
-    [INFO GRT-9010] 74 gcell edges exceed the adjusted capacity by 84 tracks; all have free tracks.
-    [INFO DRT-0199]   Number of violations = 0.
     wns max 0.0   tns max 0.0   worst slack min 4.4     (extracted, slow and fast)
 
 The routed lane has 42,902 cells, 56% utilization and no router violation.
