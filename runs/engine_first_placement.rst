@@ -48,7 +48,8 @@ Placement
 The lane view is 193.968 x 122.040 um, so the floorplan came out at
 817.614 x 335.340 um (spine 80.46 um) against the plan's 752 x 313 um. Both
 stages ran with the router's end-of-run checks; the floorplan passed under
-``--no-guess``, the placement only without it (see below).
+the strict mode of the layout tool (see ``tools/``), the placement only
+without it (see below).
 
 =================================  ==============
 figure                             value
@@ -143,11 +144,11 @@ into ``u_write_merge.occupancy_q`` (51.0 ps) and the event counters' carry
 What failed or went unchecked
 -----------------------------
 
-* Under ``--no-guess`` both placements stop at the first timing after the
-  chains are stitched, with ``STA-3792 a model cannot know that these pins
-  switch as one: u_lane3/free_index[0], ... u_lane3/scan_in[0] ...``, a
-  message about the lane's timing model. Both runs were placed without
-  ``--no-guess``, and ``make engine-place`` fails until the lane's views or
+* In the strict mode both placements stop at the first timing after the
+  chains are stitched, with a message that the lane's timing model cannot
+  tell that some of its pins (``u_lane3/free_index[0]`` to
+  ``u_lane3/scan_in[0]``) switch as one. Both runs were placed without
+  the strict mode, and ``make engine-place`` fails until the lane's views or
   the allowed messages change.
 * The early sign-off with the engine's configuration passed lock, placement
   (taps), sdc, constrained and exceptions on run a's placed DEF with the

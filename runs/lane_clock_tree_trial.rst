@@ -9,11 +9,9 @@ budget. We built the tree on run b of the first placement (9,001 flops) with
 Tree
 ----
 
-::
-
-    [INFO CTS-0010]  Clock net "clk" has 9001 sinks.
-    [INFO CTS-0018]     Created 1333 clock buffers.
-    [INFO CTS-0901]  Latency 261.3 - 282.2 ps, skew 20.9 ps, largest slew at a register 45.9 ps, wire 19724 um
+The tree builder reported 9,001 sinks on ``clk`` and 1,333 clock buffers,
+a latency of 261.3 to 282.2 ps, 20.9 ps of skew, a largest slew at a register
+of 45.9 ps and 19,724 um of clock wire.
 
 The latency from the lane's clock pin to its flops is 261 to 282 ps at the
 slow corner, inside the 290 ps budget, and the skew of 21 ps is half of the
@@ -84,7 +82,7 @@ the slow and fast corners read::
 The routed lane has 42,902 cells, 56% utilization and no router violation.
 Setup has 43.9 ps to spare. The worst hold slack of 4.4 ps sits just under
 the 6 ps margin that we keep for flat timing. The first fill run stopped
-because only RVT fillers were named (DPL-0050, no filler for LVT); the list
+because only RVT fillers were named (no filler for LVT); the list
 now has all three thresholds. The merged GDS came out with every cell at
 its LEF size. The full sign-off was not run on this layout, which rests on
 RTL that has moved since.

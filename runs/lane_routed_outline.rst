@@ -108,7 +108,7 @@ M5. With two pitches it routed with none.
 
 At the top, the spine flop that starts a lane's chain also drives one of the
 lane's free_index or free_valid pins, so the router stopped there under
-``--no-guess`` because a timing view cannot say that two pins carry one
+in its strict mode (see ``tools/``) because a timing view cannot say that two pins carry one
 signal. Inside the lane a scan_in pin reaches only the scan input of its
 chain's first flop, a line_data register whose select scan_en holds in either
 mode, so this message is let pass where it names a scan_in pin. Every other
