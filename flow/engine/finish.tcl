@@ -6,12 +6,6 @@ source flow/engine/lane_views.tcl
 source flow/engine/report.tcl
 
 read_db $results/7_eco.odb
-set ::flow_scan_free 1
-set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) {
-    read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
 source flow/engine/rc.tcl
 
 # Written before extraction, which drops the router's patches
@@ -29,6 +23,15 @@ foreach corner {slow typical fast} {
 foreach corner $corners {
     read_spef -corner $corner $results/final_$corner.spef
 }
+
+# Constraints after the parasitics, since the port budgets count from the
+# routed tree's mean arrival, as sign-off reads them
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 run_hook after_finish
 
 report_checks -path_delay max -group_path_count 20 -digits 1 > $results/reports/final_setup_paths.txt
