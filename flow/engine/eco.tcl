@@ -36,6 +36,30 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Every port meets a buffer, an inverter or a register. Timing repair may
+# rebuild a port's buffer into the logic ahead of it (run N: wr_data[322]
+# came straight from an AO22 of the output queue's select), so such a port
+# gets a buffer of its own again.
+set port_buffer BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|DFF|SDF|DHL|DLL|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend logic [$iterm getInst]
+        }
+    }
+    if {$logic ne ""} {
+        puts "eco: port [$bterm getName] meets [[lindex $logic 0] getName], buffered"
+        insert_buffer -buffer_cell $port_buffer -net [$net getName]
+    }
+}
+
 detailed_placement
 global_route -end_incremental
 
