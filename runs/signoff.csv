@@ -21,10 +21,10 @@ engine,synth_cells,40962
 engine,timed_endpoints,68305
 engine,wire_length_um,2.56883e+06
 lane,bench_alloc_latency_cycles,4
-lane,bench_busy_end_ns,8282
-lane,bench_busy_start_ns,2138
-lane,bench_idle_end_ns,12938
-lane,bench_idle_start_ns,9938
+lane,bench_busy_end_ns,9692
+lane,bench_busy_start_ns,3548
+lane,bench_idle_end_ns,14348
+lane,bench_idle_start_ns,11348
 lane,bench_intake_lines_per_kcycle,1000
 lane,bench_line_to_drain_cycles,291
 lane,bench_raw_intake_lines_per_kcycle,1000
