@@ -279,8 +279,8 @@ lane-own-checks:
 	test -z "$$failed"
 
 # Sign-off of the whole lane from a clean checkout: layout, views, picture,
-# the sign-off command and the own checks. Only one whole sign-off may run at
-# a time on this machine, so it takes four jobs.
+# the sign-off command and the own checks. It takes seven jobs, since the
+# top's layout is built beside it on eight threads.
 
 $(LANE)/lane.png: $(LANE)/final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$@ \
@@ -288,7 +288,7 @@ $(LANE)/lane.png: $(LANE)/final.def scripts/layout_picture.tcl
 
 .PHONY: signoff-lane
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png
-	signoff run signoff/lane.toml -j 4 > $(LANE)/signoff.log 2>&1 || { tail -n 40 $(LANE)/signoff.log; exit 1; }
+	signoff run signoff/lane.toml -j 7 > $(LANE)/signoff.log 2>&1 || { tail -n 40 $(LANE)/signoff.log; exit 1; }
 	tail -n 3 $(LANE)/signoff.log
 	$(MAKE) lane-own-checks
 
