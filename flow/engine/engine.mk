@@ -285,14 +285,15 @@ engine-own-checks:
 	test -z "$$failed"
 
 # Sign-off of the whole top, after the lane's own. Its drc check holds 600
-# windows to the deck. Only one whole sign-off may run at a time on this
-# machine.
+# windows to the deck, about 70 minutes on twelve jobs, and sets the run's
+# length, so the run takes fourteen. Only one whole sign-off may run at a
+# time on this machine.
 
 .PHONY: engine-layout signoff-engine
 engine-layout: $(ENGINE)/final.gds $(ENGINE)/engine.png
 
 signoff-engine: engine-layout
-	signoff run signoff/engine.toml -j 12 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
+	signoff run signoff/engine.toml -j 14 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
 	tail -n 3 $(ENGINE)/signoff.log
 	$(MAKE) engine-own-checks
 
