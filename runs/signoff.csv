@@ -1,25 +1,25 @@
 name,figure,value
 engine,bench_alloc_latency_cycles,4
-engine,bench_busy_end_ns,8282
-engine,bench_busy_start_ns,2138
-engine,bench_idle_end_ns,12938
-engine,bench_idle_start_ns,9938
+engine,bench_busy_end_ns,9692
+engine,bench_busy_start_ns,3548
+engine,bench_idle_end_ns,14348
+engine,bench_idle_start_ns,11348
 engine,bench_intake_lines_per_kcycle,1000
 engine,bench_line_to_drain_cycles,291
 engine,bench_raw_intake_lines_per_kcycle,1000
-engine,cell_area_um2,13293.6
+engine,cell_area_um2,13085.4
 engine,core_area_um2,85969.5
 engine,die_area_um2,290761
-engine,excepted_endpoints,19987
+engine,excepted_endpoints,19989
 engine,exceptions,19
-engine,hold_slack_ns,0.010412
+engine,hold_slack_ns,0.010283
 engine,max_delays_ns,11
 engine,period_ns,1
-engine,power_mw,326.241
-engine,setup_slack_ns,-0.008364
-engine,synth_cells,40962
-engine,timed_endpoints,68305
-engine,wire_length_um,2.56883e+06
+engine,power_mw,325.61
+engine,setup_slack_ns,0.052024
+engine,synth_cells,39887
+engine,timed_endpoints,68311
+engine,wire_length_um,2.60403e+06
 lane,bench_alloc_latency_cycles,4
 lane,bench_busy_end_ns,9692
 lane,bench_busy_start_ns,3548
