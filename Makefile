@@ -180,6 +180,7 @@ $(LANE)/abstract.inputs: $(LANE)/final.def FORCE
 	    -- "$(LANE_VIEW_CORNERS)" "$(LANE_OBSTRUCTED)"
 
 $(LANE)/abstract.sdc: constraints/lane_func.sdc
+	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
 $(LANE_VIEWS)/lane.lef: $(LANE)/abstract.inputs $(LANE)/abstract.sdc
