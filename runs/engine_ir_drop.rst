@@ -31,10 +31,10 @@ distance exactly:
 ======  ========  =====================  =======  =====================  =======
 column  middle    nearest VDD M7 strap   VDD mV   nearest VSS M7 strap   VSS mV
 ======  ========  =====================  =======  =====================  =======
-0       100.71    1.19 um                11.5     4.2 um (lanes 0, 4)    13.8
-1       302.31    2.41 um                13.5     1.4 um                 12.7
+0       100.71    1.19 um                11.6     4.2 um                 13.8
+1       302.31    2.41 um                13.6     3.0 um                 12.7
 2       503.91    4.79 um                15.6     0.6 um                 9.1
-3       705.51    1.19 um                11.3     4.2 um                 13.6
+3       705.51    1.19 um                11.3     4.2 um                 13.7
 ======  ========  =====================  =======  =====================  =======
 
 Each figure is the worse of a column's two lanes (upper and lower row). With
@@ -62,4 +62,28 @@ unchanged.
 Results
 -------
 
-Filled in from the next whole run.
+Run N's whole sign-off (``engine_signoff_N.rst``) passes the drop on both
+rails::
+
+    PASS  ir           2 of 2 items passed, 2958 s
+    VDD  Worstcase IR drop: 1.03e-02 V   Percentage drop  : 1.47 %
+    VSS  Worstcase IR drop: 9.14e-03 V   Percentage drop  : 1.31 %
+
+Each lane's worst point, in mV, before and after:
+
+======  ============  ============  ============  ============
+lane    VDD, run L    VDD, run N    VSS, run L    VSS, run N
+======  ============  ============  ============  ============
+0       11.5          10.2          13.8          9.0
+1       13.4          10.2          12.7          9.1
+2       15.4          10.0          9.1           9.1
+3       11.2          10.0          13.7          9.0
+4       11.6          10.3          13.7          8.9
+5       13.6          10.3          12.7          9.1
+6       15.6          10.1          9.1           9.1
+7       11.3          10.1          13.6          8.9
+======  ============  ============  ============  ============
+
+The lanes now read alike, within 0.3 mV on each rail, and what remains is
+the grid above the lanes' pins. The drop of 1.47% leaves 0.53 points of the
+top's 2.0% share.
