@@ -345,9 +345,28 @@ and there it is the pick plus the parasitics.
   flow's own setup read inputs at most 8.6 ps better than sign-off within
   50 ps of failing (12.9 ps for 99% of all inputs, worst setup -2.7 ps). The
   remainder is the parasitics. A setup margin of 15 ps would then serve. That
-  change to the flow's stages is not made here.
+  change is made in the finish stage only, whose report then reads as
+  sign-off does (below). The repair stages still read the constraints first,
+  so the 30 ps margin stays.
 * Hold: near failing, the flow reads at most 3.1 ps (functional) and 4.3 ps
   (shift) better than sign-off, so the hold margin of 6 ps stays.
+
+Run N
+-----
+
+Run N has the write merge's output queue (commit 8f6e433), so ``wr_ready``
+now drives only the queue's pointers, count and valid register, and no
+input of ``clk`` is near failing. Its finish stage reads the constraints
+after the parasitics. On the same database the flow and sign-off then agree
+to about a picosecond at SS in the functional mode:
+
+===================================  ===========  ==========
+reading                              setup, SS    hold, FF
+===================================  ===========  ==========
+flow's finish, constraints first     +48.7 ps     +10.5 ps
+flow's finish, parasitics first      +51.0 ps     +10.5 ps
+sign-off, whole run N                +52.0 ps     +10.3 ps
+===================================  ===========  ==========
 
 What was not checked
 --------------------

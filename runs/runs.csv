@@ -60,3 +60,4 @@ engine_i_finish,"top, gate per 553-bit entry",finish,-40.6,-385.5,3.8,0,0,,,engi
 engine_j_finish,"top, station gates of 32 bits",finish,-3.6,-3.6,,0,0,,,engine_station_gates.rst
 engine_k_groute,"top, station gates of 16 bits",global route,0,0,7.5,0,,,,engine_station_gates.rst
 engine_L_finish,"top, station gates of 32 bits, lanes wait",finish,0,0,5.9,0,0,196725,90782,engine_station_gates.rst
+engine_N_finish,"top, output queue on the write stream, M7 pairs, decap fill, ECO round",finish,0,0,10.5,0,0,196312,88083,engine_signoff_N.rst
