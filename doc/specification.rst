@@ -206,9 +206,13 @@ and broadcasts each line along the spine in registered stages, with a valid
 for one lane. A line for a lane that is owed none is accepted and dropped.
 
 ``write_merge`` is a registered tree: a station for each pair of lanes in a
-column, then one for the columns, then the port register. Each node is
-round-robin and takes one line a cycle. The final stage counts, for each
-lane, the last lines accepted at the write-stream handshake.
+column, then one for the columns, then a two-entry output queue. Each node is
+round-robin and takes one line a cycle. The queue's entries are written and
+read in turn, and ``wr_ready`` moves only its pointers, its count and the
+valid register, so the ready does not fan out to the 553 bits of a line.
+The centre grants a column only while the queue and the line on its way
+leave a place free, so a line always finds room. The final stage counts, for
+each lane, the last lines accepted at the write-stream handshake.
 
 ``completion_merge`` and ``free_router`` carry completions in and freed slots
 out through the same column stations. A completion with outcome "packed" or
