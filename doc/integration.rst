@@ -54,8 +54,10 @@ Power
 The engine has one supply (``VDD``, ``VSS``) with no switching or retention.
 Its grid ends in M8 and M9 straps across the whole die, 1.6 um wide, with
 each rail's straps 8 um apart and VDD and VSS alternating, so that a 16 um
-pad lands on two straps of its own rail. It expects to be fed by bumps
-directly above it.
+pad lands on one or two straps of its own rail (one where the pad's centre
+falls within 0.8 um of a strap's). It expects to be fed by bumps directly
+above it. Below M8, each rail has an M7 strap every 11.2 um, in VDD and VSS
+pairs over the middle of every lane, down to the lanes' M6 pins.
 
 The drop analysis assumed this bump pattern, as ``scripts/engine_bumps.py``
 writes it into the sign-off configuration of the top for the run L die:
@@ -72,16 +74,16 @@ rails                      VDD and VSS alternate along a row, and each
 bumps                      112 for VDD, 112 for VSS
 =========================  ============================================
 
-The workload of the testbench drew 326.2 mW in run L's sign-off, 303.7 mW of
+The workload of the testbench drew 325.6 mW in run N's sign-off, 303.7 mW of
 it in the eight lanes (37.96 mW each, as in lane run m's own sign-off). The
 memories count at the figures that the requirements give for full rate.
 Every rail carries the same current. At the 0.7 V of the drop analysis
-(15.6 mV is 2.23% in run L) that is about 466 mA on each of VDD and VSS.
+that is about 465 mA on each of VDD and VSS.
 
 The static drop is budgeted as 3% from the bumps down, 1.0% inside a lane
-and 2.0% in the top. Lane run m measured 0.26% and engine run L 2.23%, which
-misses the top's share. Together they take 2.49%, so 0.51% of the 3% is
-left for the chip if it holds the engine to 3% at the cells. The package and
+and 2.0% in the top. Lane run m measured 0.26% and engine run N 1.47% on
+VDD (1.31% on VSS). Together they take 1.73%, so 1.27% of the 3% is left
+for the chip if it holds the engine to 3% at the cells. The package and
 the chip's own bumps are outside that budget. If the chip feeds the engine
 from its own grid instead of bumps above it, the top's share has to be
 analysed again.
@@ -95,10 +97,10 @@ west edge on M4. In the shift mode both clocks run at 100 MHz.
 ====================================  =========  ===============================
 item                                  limit      measured
 ====================================  =========  ===============================
-insertion from ``clk``, slow corner   595 ps     519.0 ps (engine run M, flat)
-skew over both levels, slow corner    100 ps     68.4 ps (engine run M, flat)
-``clk`` at the lanes' clock pins      270 ps     250.1 ps (engine run M, flat)
-top registers after the lanes' mean   40 ps      35.5 ps (engine run M, flat)
+insertion from ``clk``, slow corner   595 ps     502.0 ps (engine run N, flat)
+skew over both levels, slow corner    100 ps     51.1 ps (engine run N, flat)
+``clk`` at the lanes' clock pins      270 ps     250.3 ps (engine run N, flat)
+top registers after the lanes' mean   40 ps      30.4 ps (engine run N, flat)
 ====================================  =========  ===============================
 
 The insertion is what the chip's memory fabric has to balance against. The
@@ -176,8 +178,8 @@ Scan
 The engine has full scan with 49 chains on ``scan_in[48:0]`` and
 ``scan_out[48:0]``, enabled by ``scan_en``. Chains 0 to 47 are clocked by
 ``clk``, each through one of the lanes' own chains (six a lane). Chain 48 is clocked
-by ``pclk``. In run L the longest chain holds 1,708 flops against a limit of
-2,000, and all 49 shift through (engine run L, scan shift script).
+by ``pclk``. In run N the longest chain holds 1,708 flops against a limit of
+2,000, and all 49 shift through (engine run N, scan shift script).
 
 The shift mode is ``scan_en`` at 1 with both clocks at 100 MHz, and its
 constraints are the hand-off SDC ``engine_shift_*``. ``scan_en`` must be 0
@@ -306,16 +308,22 @@ Estimates and known limits
   ``apb_pslverr`` during a core reset.
 * Only the functional and shift modes are timed. There is no at-speed capture
   mode.
+* The top's drop analysis feeds each of a lane's pin straps at its middle,
+  and the top's M7 strap pairs sit over the lanes' middles for that reason
+  (run record "Engine: static drop at the lanes' middles"). A chip-level
+  analysis that models the lane's own grid will read the lane's current
+  spread along its straps instead.
+* The spine is filled mostly with decap cells. The kit gives them no power
+  view, so their leakage is in none of the power figures.
 
 Status of the delivery
 ----------------------
 
 The lane is signed off (SIGNOFF PASS on lane run m), and its views are
-written from that run. The top's whole sign-off run (engine run L) failed on
-setup at the slow corner, by 8.4 ps on the write-stream ready input, and on
-the static drop of VDD, 2.23% against 2%. The flow's next layout (run M)
-clears the setup miss in sign-off's own timing but misses its slew limit on
-four pins and has had no whole run. The engine's views are therefore not yet
-built from a signed-off database. The README gives each target against its
+written from that run. The top's whole sign-off run on run N passed every
+check but one electrical item, a write-stream output driven straight from
+logic, which the ECO round now mends; run O, built by ``make signoff`` from
+a clean checkout, carries that fix. Until a whole run of the top passes, the
+engine's views are working copies. The README gives each target against its
 measured figure and the run behind it, and the open items are listed with
 the sign-off configurations.
