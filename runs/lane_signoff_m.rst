@@ -51,3 +51,24 @@ gatesim                 18 of 18     18 of 18
 The lane's views for the top (LEF, and Liberty and SPEF for each corner, one
 corner a session) were written from run m's final database, and the top was
 laid out on them (``engine_station_gates.rst``).
+
+Second whole run under the frozen outline
+-----------------------------------------
+
+At RTL freeze the locked limits gained the lane's outline as a goal
+(``die_area_um2`` at most 22,910 um2) and a note on the planned size. Lane
+run m's database was signed off again, unchanged, with ``signoff run
+signoff/lane.toml -j 4`` from the project itself (lock compared):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the first run's (die 22,903.3 um2, setup +63.0 ps, hold
++5.5 ps, static drop 0.26%). The top's whole run on run N read this report
+for its levels check. The bench gained reset-value checks afterwards, which
+move its busy window to 3,548 ns, so the lane's bench figures in
+``runs/signoff.csv`` were renewed with ``--only bench --record``.
