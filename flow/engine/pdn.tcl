@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # since the lanes' abstract does not cover all of M6. M7 straps run over the
 # whole die, down to the spine's M6 and to the lanes' M6 pins.
 # The bumps sit at 50 um for each rail with 16 um pads, so the M8 and M9
-# straps are 4 um apart (VDD and VSS alternating) and every pad lands on two
-# of its own.
+# straps are 4 um apart (VDD and VSS alternating) and every pad lands on one
+# or two of its own.
 set spine_strap_offset [expr {$spine_bottom - $margin_y + 2.7}]
 set spine_straps [expr {int(($spine_height - 5.4) / 10.8) + 1}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
