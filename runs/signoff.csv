@@ -15,7 +15,7 @@ engine,exceptions,19
 engine,hold_slack_ns,0.010283
 engine,max_delays_ns,11
 engine,period_ns,1
-engine,power_mw,325.61
+engine,power_mw,311.605
 engine,setup_slack_ns,0.052024
 engine,synth_cells,39887
 engine,timed_endpoints,68311
@@ -35,7 +35,7 @@ lane,excepted_endpoints,0
 lane,exceptions,2
 lane,hold_slack_ns,0.005476
 lane,period_ns,1
-lane,power_mw,37.9581
+lane,power_mw,36.2075
 lane,setup_slack_ns,0.062988
 lane,synth_cells,25464
 lane,timed_endpoints,36684
