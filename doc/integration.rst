@@ -74,11 +74,13 @@ rails                      VDD and VSS alternate along a row, and each
 bumps                      112 for VDD, 112 for VSS
 =========================  ============================================
 
-The workload of the testbench drew 325.6 mW in run N's sign-off, 303.7 mW of
-it in the eight lanes (37.96 mW each, as in lane run m's own sign-off). The
-memories count at the figures that the requirements give for full rate.
-Every rail carries the same current. At the 0.7 V of the drop analysis
-that is about 465 mA on each of VDD and VSS.
+The workload of the testbench draws 311.6 mW, 289.7 mW of it in the eight
+lanes (36.21 mW each), by sign-off's power check on run O with the lane's
+figure from lane run m's database under the same bench (``runs/signoff.csv``;
+run N's whole run read 325.6 mW with the lane's figure from before the bench
+gained its power-up reads). The memories count at the figures that the
+requirements give for full rate. Every rail carries the same current. At the
+0.7 V of the drop analysis that is about 445 mA on each of VDD and VSS.
 
 The static drop is budgeted as 3% from the bumps down, 1.0% inside a lane
 and 2.0% in the top. Lane run m measured 0.26% and engine run N 1.47% on
