@@ -226,7 +226,7 @@ Each lane holds eight ``fakeram_256x64`` and one ``fakeram7_256x32`` of the
 new release, 72 macros in the engine. The release withdraws the 256x128
 single-port shape (``fakeram_256x128``), which the build removes from its copy
 of the kit. No netlist at either level instantiates it (lane run m, engine
-run L), and the checks of both levels fail if one does.
+run N), and the checks of both levels fail if one does.
 
 The memories come with a typical timing view only. The lane times them with
 a 10% derate each way at every corner, and every figure that rests on this
