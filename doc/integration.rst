@@ -83,8 +83,8 @@ requirements give for full rate. Every rail carries the same current. At the
 0.7 V of the drop analysis that is about 445 mA on each of VDD and VSS.
 
 The static drop is budgeted as 3% from the bumps down, 1.0% inside a lane
-and 2.0% in the top. Lane run m measured 0.26% and engine run N 1.47% on
-VDD (1.31% on VSS). Together they take 1.73%, so 1.27% of the 3% is left
+and 2.0% in the top. In run O the lane measured 0.25% and the top 1.41% on
+VDD (1.25% on VSS). Together they take 1.66%, so 1.34% of the 3% is left
 for the chip if it holds the engine to 3% at the cells. The package and
 the chip's own bumps are outside that budget. If the chip feeds the engine
 from its own grid instead of bumps above it, the top's share has to be
@@ -99,10 +99,10 @@ west edge on M4. In the shift mode both clocks run at 100 MHz.
 ====================================  =========  ===============================
 item                                  limit      measured
 ====================================  =========  ===============================
-insertion from ``clk``, slow corner   595 ps     502.0 ps (engine run N, flat)
-skew over both levels, slow corner    100 ps     51.1 ps (engine run N, flat)
-``clk`` at the lanes' clock pins      270 ps     250.3 ps (engine run N, flat)
-top registers after the lanes' mean   40 ps      30.4 ps (engine run N, flat)
+insertion from ``clk``, slow corner   595 ps     502.0 ps (engine run O, flat)
+skew over both levels, slow corner    100 ps     51.1 ps (engine run O, flat)
+``clk`` at the lanes' clock pins      270 ps     250.3 ps (engine run O, flat)
+top registers after the lanes' mean   40 ps      30.4 ps (engine run O, flat)
 ====================================  =========  ===============================
 
 The insertion is what the chip's memory fabric has to balance against. The
@@ -180,8 +180,8 @@ Scan
 The engine has full scan with 49 chains on ``scan_in[48:0]`` and
 ``scan_out[48:0]``, enabled by ``scan_en``. Chains 0 to 47 are clocked by
 ``clk``, each through one of the lanes' own chains (six a lane). Chain 48 is clocked
-by ``pclk``. In run N the longest chain holds 1,708 flops against a limit of
-2,000, and all 49 shift through (engine run N, scan shift script).
+by ``pclk``. In run O the longest chain holds 1,708 flops against a limit of
+2,000, and all 49 shift through (engine run O, scan shift script).
 
 The shift mode is ``scan_en`` at 1 with both clocks at 100 MHz, and its
 constraints are the hand-off SDC ``engine_shift_*``. ``scan_en`` must be 0
@@ -225,8 +225,8 @@ Memories
 Each lane holds eight ``fakeram_256x64`` and one ``fakeram7_256x32`` of the
 new release, 72 macros in the engine. The release withdraws the 256x128
 single-port shape (``fakeram_256x128``), which the build removes from its copy
-of the kit. No netlist at either level instantiates it (lane run m, engine
-run N), and the checks of both levels fail if one does.
+of the kit. No netlist at either level instantiates it (both levels of
+run O), and the checks of both levels fail if one does.
 
 The memories come with a typical timing view only. The lane times them with
 a 10% derate each way at every corner, and every figure that rests on this
@@ -237,24 +237,29 @@ Hand-off views
 
 ``make handoff`` writes every view into ``build/handoff`` from the finished
 lane and engine, and then runs the checks below. Each view has a target of
-its own. The run and commit columns are filled in from the run that builds
-the release.
+its own. The run and commit columns name the ``make signoff`` run that
+built the databases; ``make handoff`` then wrote the views from them in the
+same clean checkout in 4 minutes 33 seconds, and both checks passed: the
+views agree at both levels (1,225 lane and 1,368 engine signal pins in
+LEF, netlist and GDS, three Liberty views each), and the self-contained SDC
+times each final netlist as the project's constraints do on all twelve
+level, mode and corner sets (``runs/make_signoff_O.rst``).
 
 =======  ======  ========================  ===================  ==============================  ========================================
 view     level   corner or mode            target               file                            run, commit
 =======  ======  ========================  ===================  ==============================  ========================================
-GDS      lane                              ``handoff-gds``      ``gds/lane.gds``                lane run m (signed off)
-GDS      engine  lanes merged in           ``handoff-gds``      ``gds/engine.gds``              not yet built from a signed-off database
-LEF      lane                              ``handoff-lef``      ``lef/lane.lef``                lane run m (signed off)
-LEF      engine                            ``handoff-lef``      ``lef/engine.lef``              not yet built from a signed-off database
-Liberty  lane    slow, typical, fast       ``handoff-lib``      ``lib/lane_CORNER.lib``         lane run m (signed off)
-Liberty  engine  slow, typical, fast       ``handoff-lib``      ``lib/engine_CORNER.lib``       not yet built from a signed-off database
-netlist  lane    with scan                 ``handoff-netlist``  ``netlist/lane.v``              lane run m (signed off)
-netlist  engine  with scan                 ``handoff-netlist``  ``netlist/engine.v``            not yet built from a signed-off database
-SPEF     lane    slow, typical, fast       ``handoff-spef``     ``spef/lane_CORNER.spef``       lane run m (signed off)
-SPEF     engine  slow, typical, fast       ``handoff-spef``     ``spef/engine_CORNER.spef``     not yet built from a signed-off database
-SDC      lane    func, shift, each corner  ``handoff-sdc``      ``sdc/lane_MODE_CORNER.sdc``    lane run m (signed off)
-SDC      engine  func, shift, each corner  ``handoff-sdc``      ``sdc/engine_MODE_CORNER.sdc``  not yet built from a signed-off database
+GDS      lane                              ``handoff-gds``      ``gds/lane.gds``                run O, 56bd9c6 (signed off)
+GDS      engine  lanes merged in           ``handoff-gds``      ``gds/engine.gds``              run O, 56bd9c6 (signed off)
+LEF      lane                              ``handoff-lef``      ``lef/lane.lef``                run O, 56bd9c6 (signed off)
+LEF      engine                            ``handoff-lef``      ``lef/engine.lef``              run O, 56bd9c6 (signed off)
+Liberty  lane    slow, typical, fast       ``handoff-lib``      ``lib/lane_CORNER.lib``         run O, 56bd9c6 (signed off)
+Liberty  engine  slow, typical, fast       ``handoff-lib``      ``lib/engine_CORNER.lib``       run O, 56bd9c6 (signed off)
+netlist  lane    with scan                 ``handoff-netlist``  ``netlist/lane.v``              run O, 56bd9c6 (signed off)
+netlist  engine  with scan                 ``handoff-netlist``  ``netlist/engine.v``            run O, 56bd9c6 (signed off)
+SPEF     lane    slow, typical, fast       ``handoff-spef``     ``spef/lane_CORNER.spef``       run O, 56bd9c6 (signed off)
+SPEF     engine  slow, typical, fast       ``handoff-spef``     ``spef/engine_CORNER.spef``     run O, 56bd9c6 (signed off)
+SDC      lane    func, shift, each corner  ``handoff-sdc``      ``sdc/lane_MODE_CORNER.sdc``    run O, 56bd9c6 (signed off)
+SDC      engine  func, shift, each corner  ``handoff-sdc``      ``sdc/engine_MODE_CORNER.sdc``  run O, 56bd9c6 (signed off)
 =======  ======  ========================  ===================  ==============================  ========================================
 
 The lane's SPEF is read once for each of its eight instances, by path. ASAP7
@@ -321,11 +326,9 @@ Estimates and known limits
 Status of the delivery
 ----------------------
 
-The lane is signed off (SIGNOFF PASS on lane run m), and its views are
-written from that run. The top's whole sign-off run on run N passed every
-check but one electrical item, a write-stream output driven straight from
-logic, which the ECO round now mends; run O, built by ``make signoff`` from
-a clean checkout, carries that fix. Until a whole run of the top passes, the
-engine's views are working copies. The README gives each target against its
-measured figure and the run behind it, and the open items are listed with
-the sign-off configurations.
+Both levels are signed off: ``make signoff`` from a clean checkout at commit
+56bd9c6 (run O) gave SIGNOFF PASS for the lane and for the top, and every
+own check of both levels passed. The views above were written from that
+run's databases. The README gives each target against its measured figure
+and the run behind it, and the open items are listed with the sign-off
+configurations.

@@ -79,3 +79,14 @@ whole run                           about 210 min  98 min
 
 The drc windows drew the same 600 of 2,997 windows, which depend on the
 die and not on the fill.
+
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff`` at commit 56bd9c6, in a fresh clone whose build folder was
+linked to an empty folder, took 2 hours 18 minutes of wall time and at most
+17.9 GB (``make_signoff_O.rst``, attempt 4). The top's layout was built in
+seven minutes while the lane's sign-off ran (28 minutes); the top's
+sign-off on fourteen jobs took 93 minutes, of which drc's 600 windows set
+92; the own checks of the top took 15 minutes. Both levels gave SIGNOFF
+PASS. That leaves well over half of an eight-hour session for the rest.

@@ -61,3 +61,5 @@ engine_j_finish,"top, station gates of 32 bits",finish,-3.6,-3.6,,0,0,,,engine_s
 engine_k_groute,"top, station gates of 16 bits",global route,0,0,7.5,0,,,,engine_station_gates.rst
 engine_L_finish,"top, station gates of 32 bits, lanes wait",finish,0,0,5.9,0,0,196725,90782,engine_station_gates.rst
 engine_N_finish,"top, output queue on the write stream, M7 pairs, decap fill, ECO round",finish,0,0,10.5,0,0,196312,88083,engine_signoff_N.rst
+engine_O_finish,"top, run N with the ECO round's port buffer",finish,0,0,10.5,0,0,196517,88084,make_signoff_O.rst
+engine_O_signoff,"top, run N with the ECO round's port buffer",signoff,0,0,10.3,0,0,196517,88084,make_signoff_O.rst
