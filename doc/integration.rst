@@ -8,8 +8,8 @@ What it does at its ports and registers is in the Interface document. How it
 is built and sized is in the Specification. Figures below name the run that
 measured them, and each run has a record in ``runs/``.
 
-The design is not signed off yet (see "Status of the delivery"), so the
-engine's views in the hand-off are still working copies.
+Both levels are signed off, and the views in the hand-off come from the
+signed-off databases (see "Status of the delivery").
 
 Placement
 ---------
@@ -329,6 +329,9 @@ Status of the delivery
 Both levels are signed off: ``make signoff`` from a clean checkout at commit
 56bd9c6 (run O) gave SIGNOFF PASS for the lane and for the top, and every
 own check of both levels passed. The views above were written from that
-run's databases. The README gives each target against its measured figure
+run's databases. One item stays open: a release counts mutants with the
+design's own bench alone, which catches 24 of 30 against a bar of 26, so the
+engine's release run fails that check (``runs/release_v1.rst``); it changes
+nothing in the views. The README gives each target against its measured figure
 and the run behind it, and the open items are listed with the sign-off
 configurations.
