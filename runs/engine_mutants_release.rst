@@ -55,3 +55,7 @@ mutant   change                                  why no port shows it
 Even with checks for 15 and 23, mutants 21 and 27 keep the design's bench
 under the bar. The release bar stays open in ``signoff/pending`` as
 ``engine_release_mutants``. The design and the draw were not changed.
+
+Run O's release run of the top (``release_v1.rst``) failed on this check
+alone: 24 of 30 caught with the design's own bench (80%, bar 85%), the
+same six survivors, and 17 of 20 in control logic, which passes.

@@ -20,9 +20,8 @@ Four jobs, 59 minutes 24 seconds, at most 5.9 GB::
 Engine
 ------
 
-Eight jobs, started at 14:24. Every check that had ended when this was
-written passed but mutants; drc's 600 windows, the last and longest
-check, had 301 windows done at 16:13::
+Eight jobs, 2 hours 21 minutes 38 seconds, at most 18.6 GB. Every check
+passed but mutants::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  electrical   13 of 13 items passed, 1152 s
@@ -31,8 +30,13 @@ check, had 301 windows done at 16:13::
     FAIL  mutants      1 of 2 items passed, 4645 s
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
     PASS  routing      6 of 6 items passed, 4844 s
+    PASS  drc          3 of 3 items passed, 8481 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL engine (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
-The failed mutants check alone fails the release, whatever drc finds.
+The control item of the mutants check passed (17 of 20, bar 14). drc took
+longer than in run O's whole run (8,481 s against 5,508 s) because the run
+had eight jobs against fourteen.
 
 The design's own bench catches 24 of the 30 drawn mutants, as in run O's
 whole run (80.0% by the design's own bench alone), against the release bar
