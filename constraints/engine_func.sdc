@@ -70,11 +70,20 @@ if {[info exists ::flow_scan_free]} {
     # lanes' chain ends reach only SI pins, or the scan ports before stitching.
     # The shift mode times these paths. A netlist from synthesis has no SI pins
     # yet, so that exception waits for the scan flops.
+    #
+    # Proof for the SI pins: the top's sign-off equivalence (equiv and rtl)
+    # holds scan_en at 0 and proves every register's next state equal to the
+    # synthesized netlist and to the RTL, neither of which has SI pins.
     set scan_inputs [get_pins -quiet */SI]
     if {[llength $scan_inputs]} {
         set_false_path -to $scan_inputs
     }
+    # A lane chain end reaches only the SI pin of one top flop, so the same
+    # proof covers the paths through it.
     set_false_path -through [get_pins u_lane*/scan_out*]
+    # The top's equivalence holds these pins at 0 and proves nothing about
+    # them. The proof is the lane's own equivalence (scan_en at 0, scan_in
+    # free), with the top's proving each lane's scan_en pin at 0.
     set_false_path -to [get_pins u_lane*/scan_in*]
 }
 

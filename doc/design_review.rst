@@ -4,10 +4,13 @@ Design review
 Each row is a fault shown in the plan by working a concrete case through it,
 with the fix that the specification now carries and the run or check that
 covers it. Rows R1 to R11 came from the review before design work, rows D1
-to D5 from a later reading of the plan, and D6 from a failing bench run. Runs
-are those of the top-level testbench (Specification, "Verification plan"). "Passes" marks a run that
-passed on the RTL at commit 4a1b798 (every bench run passed there), and the
-layout checks name their run (records in the run folder).
+to D5 from a later reading of the plan, and D6 from a failing bench run. Rows
+E1 to E7 come from the review of release 1.1's change, the ``NO_SLOT`` bits
+of ``ERROR``, against its RTL. Runs are those of the top-level testbench
+(Specification, "Verification plan"). "Passes" marks a run that passed on the
+RTL at commit 4a1b798 (every bench run passed there), and the layout checks
+name their run (records in the run folder). The E rows name the 1.1 bench and
+the checks of the ECO run, none of which has a result yet.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +169,82 @@ layout checks name their run (records in the run folder).
      - Setting an enable bit also needs ``BUSY`` low, and ``BUSY`` counts
        every page accepted for the lane until it completes.
      - apb_reset run (passes)
+   * - E1
+     - Counted when the lane hands it to the spine, a "no slot" completion
+       of lane 2 that waits behind ``cpl_ready`` low and is then dropped by a
+       core reset would set ``NO_SLOT`` bit 26 for a completion that the
+       host never receives.
+     - medium
+     - The completion merge raises ``no_slot_sent`` from the port transfer
+       itself (``cpl_valid`` and ``cpl_ready``), so a completion dropped
+       inside the engine sets nothing.
+     - the 1.1 bench, with ``cpl_ready`` held low over a "no slot"
+       completion and a core reset
+   * - E2
+     - A "no slot" completion of lane 5 leaves the port in the same ``pclk``
+       cycle at the bank as a write of 0x2000_0000 to ``ERROR``. A clear
+       that wins loses the event, and the host sees neither the bit nor a
+       second chance to read it.
+     - medium
+     - The event wins, as for the other bits: the register takes the old
+       value less the clear, then ORs in the event. With the latency now
+       stated, a testbench can aim the clear at the cycle that sets the bit.
+     - the 1.1 bench, with a clear aimed at the set edge from the Interface,
+       "Registers"
+   * - E3
+     - Release 1.0 took the clear from ``pwdata[23:0]``. Left that way, a
+       write of 0x8000_0000 leaves ``NO_SLOT`` bit 31 set, and bits 31:24
+       can never be cleared.
+     - high
+     - The clear takes all 32 bits of ``pwdata``, and the read returns all
+       32 bits of the register.
+     - the 1.1 bench, clearing each of bits 24 to 31 alone and then writing
+       zeros, as the 1.0 bench does for bits 0 to 23
+   * - E4
+     - A "no slot" completion leaves the port at edge 66, counted from the
+       first edge that samples ``rst_n`` high (66 mod 32 = 2), so it waits
+       for the round that ends at edge 100. The host pulls ``rst_n`` low
+       at edge 80, the core's pending bits are reset, and ``NO_SLOT`` never
+       sets although the completion was delivered.
+     - low
+     - None in 1.1, which keeps the 1.0 behaviour of every bit class. The
+       completion itself carries the outcome, and the bit is a summary.
+       Resetting the pending bits with the bank's reset, as the toggles
+       already are, would keep such events but changes the core's RTL. The
+       Interface, "Registers", states when an event is lost.
+     - the 1.1 bench, with a core reset inside the window before the
+       round's end and one after it
+   * - E5
+     - The Interface of release 1.0 gave no latency for error bits, so the
+       1.0 release draw's mutant 23, which moves the flip from slot 0 to
+       slot 8 of the round, broke no stated rule and survived.
+     - medium
+     - The Interface, "Registers", now states the round's phase from reset,
+       the cut-off of each bit class and the ``pclk`` edge at which a read
+       sees the bit.
+     - the 1.1 bench, testing both ends of the latency for every class
+   * - E6
+     - The ECO adds 64 flops to the spine: 32 on ``clk`` (``no_slot_sent``
+       and bits 31:24 of the event, pending and toggle registers) and 32 on
+       ``pclk`` (bits 31:24 of the two synchronizer stages, the seen register
+       and ``ERROR``). A flop left unstitched, or a ``pclk`` flop put into a
+       ``clk`` chain, passes the functional checks but fails shift or loses
+       coverage, and chain 48 must not end on a synchronizer's first stage.
+     - medium
+     - The ECO inserts the new flops as scan flops and stitches each into a
+       chain of its own clock, keeping every chain at 2,000 flops or fewer.
+     - the scan shift script and the placed-design check on the ECO's
+       database
+   * - E7
+     - The functional-mode false paths to SI pins rest on the top's
+       equivalence with ``scan_en`` held at 0, which run O proved for the
+       1.0 netlist. The ECO's new scan flops have SI pins of their own that
+       no proof has yet covered.
+     - medium
+     - The ECO's sign-off runs the same equivalence (equiv and rtl) on its
+       netlist against the 1.1 RTL, and the exceptions rely on it as they
+       did in 1.0 (Specification, "Scan").
+     - the equivalence checks of the ECO's sign-off
 
 Also worked through and found sound: allocation in four cycles, 16-bit
 offsets, write-stream capacity against all-raw demand, macro sizes against

@@ -9,7 +9,8 @@ is built and sized is in the Specification. Figures below name the run that
 measured them, and each run has a record in ``runs/``.
 
 Both levels are signed off, and the views in the hand-off come from the
-signed-off databases (see "Status of the delivery").
+signed-off databases (see "Status of the delivery"). Release 1.1 changes the
+top alone, as an ECO of its signed-off layout (see "Release 1.1").
 
 Placement
 ---------
@@ -313,6 +314,9 @@ Estimates and known limits
 * Completions and writes of different lanes interleave in no fixed order.
 * A counter read takes at most eight ``pclk`` cycles and fails with
   ``apb_pslverr`` during a core reset.
+* An ``ERROR`` bit appears some tens of nanoseconds after its event, as the
+  Interface gives in "Registers". A core reset drops the events that the
+  core has collected and not yet passed to the register bank.
 * Only the functional and shift modes are timed. There is no at-speed capture
   mode.
 * The top's drop analysis feeds each of a lane's pin straps at its middle,
@@ -323,6 +327,51 @@ Estimates and known limits
 * The spine is filled mostly with decap cells. The kit gives them no power
   view, so their leakage is in none of the power figures.
 
+Release 1.1
+-----------
+
+Release 1.1 adds bits 31:24 of ``ERROR``, ``NO_SLOT``, one for each lane,
+set when a completion with outcome "no slot" leaves the completion port (the
+Interface, "Registers"). A release 1.0 engine reads these bits as 0. The
+change lies in the spine alone: the completion merge, the error toggles, the
+bank's error synchronizer and the ``ERROR`` register. It is made as an ECO
+of the top's signed-off layout of run O, in which the new and changed
+registers and their logic are placed beside the cells that they join, every
+other cell stays where it is, and the routing is completed incrementally.
+
+For the chip this means the following:
+
+* The ports, their pins and layers, the outline and the abstract's
+  obstructions do not change, and neither do the clocks, resets and port
+  budgets.
+* The lane is the lane of run O, and its views do not change.
+* The top's views of release 1.1 (GDS, LEF, Liberty, netlist, SPEF and SDC)
+  are written from the ECO's database. They have the same form as in release
+  1.0, with the same pins and the same clock and port arcs, so a chip flow
+  reads them as it read the 1.0 views. Their timing and power figures are
+  the ECO run's own.
+
+The figures of the top that the ECO can move are to be filled from the ECO
+run. This table is the only place in these notes that waits for it, and
+every other figure in these notes is release 1.0's.
+
+=========================================  ===========  =====================
+item (release 1.1 top)                     release 1.0  release 1.1
+=========================================  ===========  =====================
+setup slack, slow corner (flat)            +46.4 ps     to be filled from the
+                                                        ECO run
+hold slack, fast corner (flat)             +5.9 ps      to be filled from the
+                                                        ECO run
+workload power                             311.6 mW     to be filled from the
+                                                        ECO run
+static drop of the top, VDD and VSS        1.41%,       to be filled from the
+                                           1.25%        ECO run
+longest scan chain                         1,708 flops  to be filled from the
+                                                        ECO run
+sign-off verdict of the top                PASS         to be filled from the
+                                                        ECO run
+=========================================  ===========  =====================
+
 Status of the delivery
 ----------------------
 
@@ -332,6 +381,7 @@ own check of both levels passed. The views above were written from that
 run's databases. One item stays open: a release counts mutants with the
 design's own bench alone, which catches 24 of 30 against a bar of 26, so the
 engine's release run fails that check (``runs/release_v1.rst``); it changes
-nothing in the views. The README gives each target against its measured figure
+nothing in the views. Release 1.1 is in progress, and its top views are not
+yet part of the hand-off. The README gives each target against its measured figure
 and the run behind it, and the open items are listed with the sign-off
 configurations.

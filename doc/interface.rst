@@ -129,7 +129,9 @@ commands. Completions of different lanes interleave in an order that is free.
 For outcomes "packed" and "raw", the completion's ``cpl_valid`` rises only
 after the write-stream transfer of the page's last line, at the earliest in
 the cycle after it. Completions with outcomes "no slot" and "disabled" wait
-for no write.
+for no write. From release 1.1 on, a completion of lane L with outcome "no
+slot" sets ``NO_SLOT`` bit L of ``ERROR`` when it is transferred on the
+completion port.
 
 Completion format
 
@@ -171,25 +173,26 @@ wait state, except counter reads. An unmapped address completes with
 ``apb_pslverr`` high, reads as 0 and changes nothing. Writes to read-only
 registers do the same.
 
-=======  ================  ====  ===========================================
-offset   name              type  description
-=======  ================  ====  ===========================================
-0x000    ``LANE_ENABLE``   RW    bit L enables lane L; reset 0
-0x004    ``LANE_STATUS``   RO    bits 7:0 ``ENABLED``, bits 15:8 ``BUSY``,
-                                 bit 16 ``CORE_RESET``, each synchronized
-                                 to ``pclk``
-0x008    ``ERROR``         W1C   sticky; bits 7:0 ``FREE_OVERFLOW``, 15:8
-                                 ``FREE_DISABLED``, 23:16 ``LINE_DROPPED``,
-                                 one bit a lane; reset 0
-0x100    ``PAGES_DONE``    RO    0x100 + 4L: completions sent by lane L
-                                 (counter)
-0x120    ``LINES_WRITTEN`` RO    0x120 + 4L: write-stream lines of lane L
-                                 (counter)
-0x140    ``LINES_IN``      RO    intake lines accepted (counter)
-0x144    ``COMMANDS``      RO    commands accepted (counter)
-0x200    ``LANE_BASE``     RW    0x200 + 4L: bits 30:0, lane L's region base
-                                 in 512-byte units; reset 0
-=======  ================  ====  ===========================================
+=======  ==================  ====  ===========================================
+offset   name                type  description
+=======  ==================  ====  ===========================================
+0x000    ``LANE_ENABLE``     RW    bit L enables lane L; reset 0
+0x004    ``LANE_STATUS``     RO    bits 7:0 ``ENABLED``, bits 15:8 ``BUSY``,
+                                   bit 16 ``CORE_RESET``, each synchronized
+                                   to ``pclk``
+0x008    ``ERROR``           W1C   sticky; bits 7:0 ``FREE_OVERFLOW``, 15:8
+                                   ``FREE_DISABLED``, 23:16 ``LINE_DROPPED``,
+                                   31:24 ``NO_SLOT`` (from release 1.1 on),
+                                   one bit a lane; reset 0
+0x100    ``PAGES_DONE``      RO    0x100 + 4L: completions sent by lane L
+                                   (counter)
+0x120    ``LINES_WRITTEN``   RO    0x120 + 4L: write-stream lines of lane L
+                                   (counter)
+0x140    ``LINES_IN``        RO    intake lines accepted (counter)
+0x144    ``COMMANDS``        RO    commands accepted (counter)
+0x200    ``LANE_BASE``       RW    0x200 + 4L: bits 30:0, lane L's region base
+                                   in 512-byte units; reset 0
+=======  ==================  ====  ===========================================
 
 ``ENABLED`` is the core's own state of a lane: it rises when the core sees the
 lane's enable rise, and falls only when the core sees the enable low, the
@@ -223,6 +226,57 @@ access ends with ``apb_pready`` when the answer arrives, at most eight
 ``pclk`` cycles after its setup cycle. A counter read while ``CORE_RESET`` reads 1, or while the core
 enters reset before it answers, completes with ``apb_pslverr`` and reads 0.
 Counters restart at 0 after a core reset.
+
+A read returns the register as it stands in the read's setup cycle. The bank
+registers the read data at the ``pclk`` edge that ends the setup phase and
+drives it through the access phase. A write takes effect at the edge that
+ends its access phase.
+
+Every ``ERROR`` bit, ``NO_SLOT`` included, is set with the same timing. The
+core collects error events and passes them to the bank together once every 32
+``clk`` cycles. Number the ``clk`` edges from the first edge that samples
+``rst_n`` high, as edge 0. A round ends at each edge ``4 + 32n`` (n = 0, 1, 2
+and so on), the first one a cycle after the logic leaves reset, and the count
+starts again after every core reset. An event joins the round that ends at
+the first such edge ``E`` with ``E >= t + k``, where ``t`` is the edge of the
+port transfer that causes the event and ``k`` depends on the bit:
+
+=================  ===================  ===  ==============  ==============
+bits               transfer at edge t   k    last t mod 32   t to E
+                                             of a round      (clk cycles)
+=================  ===================  ===  ==============  ==============
+``FREE_OVERFLOW``  the free             10   26              10 to 41
+``FREE_DISABLED``  the free             10   26              10 to 41
+``LINE_DROPPED``   the intake line      4    0               4 to 35
+``NO_SLOT``        the completion       3    1               3 to 34
+=================  ===================  ===  ==============  ==============
+
+The bit is set at the third rising edge of ``pclk`` after ``E``. A read whose
+setup cycle starts at that edge or later returns the bit as 1, and a read whose
+setup cycle starts earlier does not see the event. In simulation a ``pclk``
+edge at the same instant as ``E`` does not count. On silicon the
+synchronizer may take the change at a ``pclk`` edge close to ``E`` or at the
+next one.
+
+For example, a line that is dropped at edge 32 joins the round that ends at
+edge 36, and its bit can be read from the third ``pclk`` edge after edge 36.
+A line dropped at edge 33 waits for edge 68. From the transfer, the bit
+therefore reads as 1 after k ``clk`` cycles plus more than two ``pclk``
+cycles at the earliest, and after k + 31 ``clk`` cycles plus three ``pclk``
+cycles at the latest (just over k + 20 ns to k + 61 ns at 1 GHz and 100 MHz).
+
+The values of k for a line and a free hold on an otherwise idle engine: no
+page in flight, and nothing accepted on the intake or the freed-slot port in
+the 16 cycles before the transfer. A line or free that waits behind earlier
+traffic, or a free that meets an allocation or the emptying of its lane's
+lists, sets its bit later by the cycles that it waited. A completion's event
+never waits.
+
+An event whose round has not ended is lost when the core enters reset: the
+round that ends at edge ``E`` still reaches the bank only when the first edge
+that samples ``rst_n`` low is ``E - 4`` or later. Bits already set are kept
+through a core reset. An APB reset clears every bit, and an event whose round
+ends while the bank is in reset is not shown.
 
 Lane enable and base
 --------------------
@@ -261,7 +315,8 @@ Core reset (``rst_n`` low, ``presetn`` high):
   ``in_ready``, ``cmd_ready`` or ``free_ready`` is high again accepts a
   transfer normally.
 * The register bank keeps its contents. ``LANE_STATUS`` shows ``CORE_RESET``,
-  and counter reads complete with ``apb_pslverr``.
+  and counter reads complete with ``apb_pslverr``. Error events that the core
+  has collected and not yet passed to the bank are lost (see "Registers").
 * After the reset, each lane whose enable bit is 1 captures its base again on
   its synchronized enable, which the core sees rise as it leaves reset. The
   host must supply the free slots again.
@@ -291,44 +346,44 @@ with a credit in hand, and the receiver returns a one-cycle credit pulse when
 it frees an entry. The credits that each sender holds after reset are given
 below.
 
-==================  ===  =====  ============================================
-pin                 dir  width  description
-==================  ===  =====  ============================================
-``clk``             in   1      core clock, ungated
-``rst_n``           in   1      registered synchronous reset from the spine
-``wake``            in   1      high from at least two cycles before each
-                                line, command or free reaches the lane's pins
-                                until the cycle of that transfer
-``line_valid``      in   1      a line for this lane
-``line_data``       in   512    the line
-``line_credit``     out  1      a line buffer entry is free (4 credits)
-``cmd_valid``       in   1      a page command for this lane
-``cmd_tag``         in   8
-``cmd_credit``      out  1      a command entry is free (2 credits)
-``free_valid``      in   1      a freed slot for this lane
-``free_class``      in   3
-``free_index``      in   26
-``free_credit``     out  1      a free entry is free (2 credits)
-``wr_valid``        out  1      a write-stream line
-``wr_last``         out  1      last line of its page
-``wr_addr``         out  40
-``wr_data``         out  512
-``wr_credit``       in   1      the spine freed a write entry (2 credits)
-``cpl_valid``       out  1      a completion, without its lane field
-``cpl_data``        out  61     the completion format's bits 7:0 and 63:11,
-                                in that order from bit 0
-``cpl_credit``      in   1      the spine freed a completion entry
-                                (2 credits)
-``base``            in   31     captured base, stable while ``enabled`` is 1
-``enable``          in   1      synchronized enable bit
-``enabled``         out  1      ``ENABLED`` status
-``busy``            out  1      ``BUSY`` status
-``ev_free_overflow`` out 1      one-cycle pulse: a free into a full list
-``ev_free_disabled`` out 1      one-cycle pulse: a free while not enabled
-``scan_en``         in   1
-``scan_in``         in   6      lane chains 0 to 5
-``scan_out``        out  6
-==================  ===  =====  ============================================
+====================  ===  =====  ============================================
+pin                   dir  width  description
+====================  ===  =====  ============================================
+``clk``               in   1      core clock, ungated
+``rst_n``             in   1      registered synchronous reset from the spine
+``wake``              in   1      high from at least two cycles before each
+                                  line, command or free reaches the lane's pins
+                                  until the cycle of that transfer
+``line_valid``        in   1      a line for this lane
+``line_data``         in   512    the line
+``line_credit``       out  1      a line buffer entry is free (4 credits)
+``cmd_valid``         in   1      a page command for this lane
+``cmd_tag``           in   8
+``cmd_credit``        out  1      a command entry is free (2 credits)
+``free_valid``        in   1      a freed slot for this lane
+``free_class``        in   3
+``free_index``        in   26
+``free_credit``       out  1      a free entry is free (2 credits)
+``wr_valid``          out  1      a write-stream line
+``wr_last``           out  1      last line of its page
+``wr_addr``           out  40
+``wr_data``           out  512
+``wr_credit``         in   1      the spine freed a write entry (2 credits)
+``cpl_valid``         out  1      a completion, without its lane field
+``cpl_data``          out  61     the completion format's bits 7:0 and 63:11,
+                                  in that order from bit 0
+``cpl_credit``        in   1      the spine freed a completion entry
+                                  (2 credits)
+``base``              in   31     captured base, stable while ``enabled`` is 1
+``enable``            in   1      synchronized enable bit
+``enabled``           out  1      ``ENABLED`` status
+``busy``              out  1      ``BUSY`` status
+``ev_free_overflow``  out  1      one-cycle pulse: a free into a full list
+``ev_free_disabled``  out  1      one-cycle pulse: a free while not enabled
+``scan_en``           in   1
+``scan_in``           in   6      lane chains 0 to 5
+``scan_out``          out  6
+====================  ===  =====  ============================================
 
 The spine captures ``base`` for the lane on the rising edge of the
 synchronized enable, and only while the lane's ``enabled`` is 0, which the

@@ -219,10 +219,28 @@ out through the same column stations. A completion with outcome "packed" or
 "raw" is released to the port only when its lane's count of accepted last
 lines is above zero, and takes one from it. "No slot" and "disabled"
 completions take none and wait only behind earlier completions of their lane.
+From release 1.1 on, the completion merge also registers a one-cycle pulse for
+the lane of each "no slot" completion that leaves the port (``no_slot_sent``),
+beside the pulse of every completion sent that the counters take.
+
+``error_toggles`` gathers the core's error events: for each lane a free into a
+full list, a free while the lane is disabled, a dropped line and, from release
+1.1 on, a "no slot" completion sent. That is 32 events, 24 in release 1.0. It
+registers them, keeps each as pending, and once every 32 cycles of its slot
+counter flips the toggle of every pending event together. A toggle level
+therefore lasts at least 32 ns, over three periods of ``pclk``, and two events
+on one bit within a round flip it once. The slot counter and the pending bits
+are reset by the core reset, and the toggles only by the bank's reset, so a
+core reset alone sends no event, though it drops the events still pending.
+The Interface, "Registers", gives the timing that results at the ports.
 
 ``apb_registers`` runs on ``pclk``. It holds the bases and enables, the sticky
 error bits, and the status synchronizers, and reads the core's counters by a
-request and acknowledge handshake.
+request and acknowledge handshake. The error synchronizer is two flops for
+each toggle (32 from release 1.1 on), and a third register of the synchronized
+toggles marks each change as an event that sets its ``ERROR`` bit. A write of
+1 clears a bit unless an event sets it in the same cycle. Release 1.1 reads
+all 32 bits of ``pwdata`` for the clear, where release 1.0 read bits 23:0.
 
 Latencies
 ---------
@@ -502,6 +520,7 @@ signal                         direction    scheme
 ``ENABLED``, ``BUSY``,         clk to pclk  two-flop synchronizer for each bit
 ``CORE_RESET``
 error events                   clk to pclk  toggle synchronizer for each bit
+                                            (32 bits, 24 in release 1.0)
 counter read                   both         request and acknowledge toggles,
                                             each synchronized, with the counter
                                             value held until acknowledged
@@ -577,6 +596,28 @@ synthesis counted the flops, so both levels got more chains. Chain 48 holds
 about 440. The chains are stitched by location after the first global
 placement, so the order inside a lane is fixed when the lane is handed to the
 top.
+
+In the functional mode ``scan_en`` is 0, and the top's constraints declare
+false paths to every SI pin, through the lanes' ``scan_out`` pins and to the
+lanes' ``scan_in`` pins. Each rests on an equivalence proof of sign-off, which
+compares the final netlist with ``scan_en`` held at 0:
+
+* SI pins of the top. The top's equivalence proves every register's next state
+  equal to the synthesized netlist and to the RTL, which have no SI pins, so no
+  register reads SI while ``scan_en`` is 0 (18,425 of 18,425 registers in run
+  O).
+* Through a lane's ``scan_out``. After stitching, each lane chain end reaches
+  the SI pin of one top flop and nothing else (checked on run O's final
+  netlist), so the same proof covers it.
+* A lane's ``scan_in``. The top's proof holds these 48 pins at 0, because the
+  RTL passes the scan ports through the lanes, and so proves nothing about
+  them. The lane's own equivalence leaves ``scan_in`` free and proves every
+  lane register and output but ``scan_out`` with ``scan_en`` at 0 (7,972
+  registers and 623 outputs in run O), and the top's proves each lane's
+  ``scan_en`` pin equal to the port, held at 0. The exception rests on those
+  two together.
+
+The lane's constraints and both shift-mode files have no such exception.
 
 Size
 ----
@@ -711,7 +752,10 @@ packed image, the slot class and slot taken from its copy of the free
 lists, the write addresses, the completion fields, and the line-to-drain and
 allocation latencies. It also decodes every packed image back to the 64 lines
 with a decoder that rebuilds the dictionary word by word, and fails when they
-differ from the page sent.
+differ from the page sent. The model keeps no ``ERROR`` register. The bench
+derives the expected error bits from the model's free results and completion
+outcomes and from the lines that it sends itself, so the ``NO_SLOT`` bits of
+release 1.1 need no change in the model.
 
 The top-level testbench is written from the Interface and this specification
 by an engineer other than the RTL's author. It is self-checking. Each write
