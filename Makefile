@@ -293,12 +293,15 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png
 	tail -n 3 $(LANE)/signoff.log
 	$(MAKE) lane-own-checks
 
-# Both levels. The top's levels check reads the lane's whole run, so the
-# top's sign-off waits for it, but the top's layout is built beside it.
+# Both levels of the current release, 1.1: the lane, and the top as the
+# ECO of the no-slot bits on the 1.0 top's layout. The top's levels check
+# reads the lane's whole run, so the top's sign-off waits for it, but the
+# layouts are built beside it. The 1.0 top's own sign-off stays available
+# as signoff-engine.
 .PHONY: signoff
 signoff:
-	$(MAKE) -j 2 signoff-lane engine-layout
-	$(MAKE) signoff-engine
+	$(MAKE) -j 2 signoff-lane no-slot-layout
+	$(MAKE) signoff-no-slot
 
 # Targets
 
@@ -322,5 +325,6 @@ lane-check: $(LANE)/check_placed.pass
 # One make run, so that every check reads the same placement
 ci-lane: lane-place lane-lec lane-early lane-check
 
+include eco/no_slot.mk
 include ci.mk
 include flow/handoff.mk

@@ -2,12 +2,13 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-engine-function ci-lane-function ci-engine-early
+.PHONY: ci ci-function ci-engine-function ci-lane-function ci-engine-early ci-no-slot-function
 
 # The four parts share no files, so they run side by side: the engine's
 # function checks take longest and get the most cores
 ci:
-	$(MAKE) -j 4 --no-print-directory ci-engine-function ci-lane-function ci-lane ci-engine-early
+	$(MAKE) -j 5 --no-print-directory ci-engine-function ci-lane-function ci-lane ci-engine-early \
+	    ci-no-slot-function
 
 ci-function: ci-engine-function ci-lane-function
 
@@ -26,6 +27,15 @@ ci-lane-function:
 	    --out $(CI)/lane_function > $(CI)/lane_function.log 2>&1 || \
 	    { tail -40 $(CI)/lane_function.log; exit 1; }
 	tail -4 $(CI)/lane_function.log
+
+# Release 1.1's patched top: its design and bench, on a copy of the sources
+# with the ECO's patch applied
+ci-no-slot-function: $(NO_SLOT_SRC).done
+	mkdir -p $(CI)
+	signoff run signoff/engine_no_slot.toml --only design,bench -j 3 \
+	    --out $(CI)/no_slot_function > $(CI)/no_slot_function.log 2>&1 || \
+	    { tail -40 $(CI)/no_slot_function.log; exit 1; }
+	tail -4 $(CI)/no_slot_function.log
 
 # The top is not placed in CI: its constraints are judged on its synthesized
 # netlist, with the lanes as boxes.

@@ -1,5 +1,7 @@
 # Hand-off views for chip integration, from the finished lane and engine.
-# Included by the top-level Makefile after both levels.
+# Included by the top-level Makefile after both levels. From release 1.1 on
+# the top's views come from the ECO database of the no-slot bits; the lane's
+# are those of its own build, which the ECO leaves as it is.
 #
 # HANDOFF_LANE and HANDOFF_ENGINE name the finished builds that the views come
 # from. Given as absolute paths, they match none of the build rules, so the
@@ -7,7 +9,7 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LANE := $(LANE)
-HANDOFF_ENGINE := $(ENGINE)
+HANDOFF_ENGINE := $(NO_SLOT)
 HANDOFF_THREADS := 3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift

@@ -7,7 +7,9 @@ The bench's workload run is simulated twice on the final netlists, lanes
 included: once for the FIGUREs that give its busy and idle windows, then with
 tests/engine_power_dump.sv dumping every net of the top and the lanes from the
 start of the busy window to the end of the idle one. OUT_DIR gets window.vcd
-and windows.env, which exports the four times in ns.
+and windows.env, which exports the four times in ns. BENCH_ROOT, if set, is a
+folder whose tb/, tests/ and tests/cases replace the repository's (a patched
+copy of a later release).
 """
 import os
 import re
@@ -23,6 +25,8 @@ WINDOWS = ("busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns")
 
 def workload(simulate, files, log, *plusargs):
     command = [simulate, "engine_tb", log] + files + ["+test=workload", "+period_ns=1.0", *plusargs]
+    if os.environ.get("BENCH_ROOT"):
+        command.append("+cases=" + os.path.join(os.environ["BENCH_ROOT"], "tests", "cases"))
     with open(log + ".run", "w") as handle:
         status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
     text = open(log).read() if os.path.exists(log) else ""
@@ -36,8 +40,9 @@ def main():
         sys.exit(__doc__.strip().splitlines()[2])
     simulate, platform, top, lane, out = sys.argv[1:6]
     os.makedirs(out, exist_ok=True)
+    bench = [os.path.join(os.environ.get("BENCH_ROOT", ""), name) for name in BENCH]
     files = [cell_models(platform, [top, lane], out), "sim/models/fakeram_256x64.v",
-             "sim/models/fakeram7_256x32.v", lane, top] + BENCH
+             "sim/models/fakeram7_256x32.v", lane, top] + bench
 
     figures = workload(simulate, files, os.path.join(out, "windows.log"))
     missing = [name for name in WINDOWS if name not in figures]
