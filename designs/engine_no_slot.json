@@ -68,15 +68,16 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=raw4",
-      "+test=mixed",
-      "+test=alloc",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=disable",
-      "+test=latency"
+      "+test=workload +cases=build/no_slot/src/tests/cases",
+      "+test=raw4 +cases=build/no_slot/src/tests/cases",
+      "+test=mixed +cases=build/no_slot/src/tests/cases",
+      "+test=alloc +cases=build/no_slot/src/tests/cases",
+      "+test=backpressure +cases=build/no_slot/src/tests/cases",
+      "+test=core_reset +cases=build/no_slot/src/tests/cases",
+      "+test=apb_reset +cases=build/no_slot/src/tests/cases",
+      "+test=disable +cases=build/no_slot/src/tests/cases",
+      "+test=latency +cases=build/no_slot/src/tests/cases",
+      "+test=error_bits +cases=build/no_slot/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
