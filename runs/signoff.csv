@@ -20,6 +20,14 @@ engine,setup_slack_ns,0.052024
 engine,synth_cells,39887
 engine,timed_endpoints,68311
 engine,wire_length_um,2.60403e+06
+engine_no_slot,bench_alloc_latency_cycles,4
+engine_no_slot,bench_busy_end_ns,9692
+engine_no_slot,bench_busy_start_ns,3548
+engine_no_slot,bench_idle_end_ns,14348
+engine_no_slot,bench_idle_start_ns,11348
+engine_no_slot,bench_intake_lines_per_kcycle,1000
+engine_no_slot,bench_line_to_drain_cycles,291
+engine_no_slot,bench_raw_intake_lines_per_kcycle,1000
 lane,bench_alloc_latency_cycles,4
 lane,bench_busy_end_ns,9692
 lane,bench_busy_start_ns,3548
