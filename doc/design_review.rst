@@ -9,8 +9,9 @@ E1 to E7 come from the review of release 1.1's change, the ``NO_SLOT`` bits
 of ``ERROR``, against its RTL. Runs are those of the top-level testbench
 (Specification, "Verification plan"). "Passes" marks a run that passed on the
 RTL at commit 4a1b798 (every bench run passed there), and the layout checks
-name their run (records in the run folder). The E rows name the 1.1 bench and
-the checks of the ECO run, none of which has a result yet.
+name their run (records in the run folder). The E rows name the runs of the
+1.1 bench (the patch in ``eco/``) and the checks of the ECO's layout
+(``runs/eco_no_slot.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +179,10 @@ the checks of the ECO run, none of which has a result yet.
      - The completion merge raises ``no_slot_sent`` from the port transfer
        itself (``cpl_valid`` and ``cpl_ready``), so a completion dropped
        inside the engine sets nothing.
-     - the 1.1 bench, with ``cpl_ready`` held low over a "no slot"
-       completion and a core reset
+     - ``error_bits`` holds ``cpl_ready`` low and releases each lane's "no
+       slot" completion at a chosen edge, and each read shows exactly the
+       bits of the completions released. A held completion dropped by a
+       core reset is not tested.
    * - E2
      - A "no slot" completion of lane 5 leaves the port in the same ``pclk``
        cycle at the bank as a write of 0x2000_0000 to ``ERROR``. A clear
@@ -189,8 +192,9 @@ the checks of the ECO run, none of which has a result yet.
      - The event wins, as for the other bits: the register takes the old
        value less the clear, then ORs in the event. With the latency now
        stated, a testbench can aim the clear at the cycle that sets the bit.
-     - the 1.1 bench, with a clear aimed at the set edge from the Interface,
-       "Registers"
+     - ``error_bits``: a clear in the edge that sets eight ``NO_SLOT`` bits
+       leaves FF000000, and one an edge later clears them (seen to fail on
+       a copy in which the clear wins)
    * - E3
      - Release 1.0 took the clear from ``pwdata[23:0]``. Left that way, a
        write of 0x8000_0000 leaves ``NO_SLOT`` bit 31 set, and bits 31:24
@@ -198,8 +202,9 @@ the checks of the ECO run, none of which has a result yet.
      - high
      - The clear takes all 32 bits of ``pwdata``, and the read returns all
        32 bits of the register.
-     - the 1.1 bench, clearing each of bits 24 to 31 alone and then writing
-       zeros, as the 1.0 bench does for bits 0 to 23
+     - ``error_bits`` clears the eight ``NO_SLOT`` bits one at a time, and
+       ``alloc`` the seven that it sets (seen to fail on a copy whose writes
+       cannot clear bits 31:24)
    * - E4
      - A "no slot" completion leaves the port at edge 66, counted from the
        first edge that samples ``rst_n`` high (66 mod 32 = 2), so it waits
@@ -212,8 +217,8 @@ the checks of the ECO run, none of which has a result yet.
        Resetting the pending bits with the bank's reset, as the toggles
        already are, would keep such events but changes the core's RTL. The
        Interface, "Registers", states when an event is lost.
-     - the 1.1 bench, with a core reset inside the window before the
-       round's end and one after it
+     - Not tested: no run resets the core with an event pending in its
+       round. The Interface states when such an event is lost.
    * - E5
      - The Interface of release 1.0 gave no latency for error bits, so the
        1.0 release draw's mutant 23, which moves the flip from slot 0 to
@@ -222,7 +227,8 @@ the checks of the ECO run, none of which has a result yet.
      - The Interface, "Registers", now states the round's phase from reset,
        the cut-off of each bit class and the ``pclk`` edge at which a read
        sees the bit.
-     - the 1.1 bench, testing both ends of the latency for every class
+     - ``error_bits`` tests both ends of the latency for every class (seen
+       to fail on a copy with the flip moved within its round)
    * - E6
      - The ECO adds 64 flops to the spine: 32 on ``clk`` (``no_slot_sent``
        and bits 31:24 of the event, pending and toggle registers) and 32 on
@@ -233,8 +239,9 @@ the checks of the ECO run, none of which has a result yet.
      - medium
      - The ECO inserts the new flops as scan flops and stitches each into a
        chain of its own clock, keeping every chain at 2,000 flops or fewer.
-     - the scan shift script and the placed-design check on the ECO's
-       database
+     - the scan shift script on the ECO's netlist (all 49 chains shift
+       through, the longest of 1,711 flops); the placed-design check reads
+       the 1.0 placement, not the ECO's
    * - E7
      - The functional-mode false paths to SI pins rest on the top's
        equivalence with ``scan_en`` held at 0, which run O proved for the

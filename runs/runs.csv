@@ -63,3 +63,7 @@ engine_L_finish,"top, station gates of 32 bits, lanes wait",finish,0,0,5.9,0,0,1
 engine_N_finish,"top, output queue on the write stream, M7 pairs, decap fill, ECO round",finish,0,0,10.5,0,0,196312,88083,engine_signoff_N.rst
 engine_O_finish,"top, run N with the ECO round's port buffer",finish,0,0,10.5,0,0,196517,88084,make_signoff_O.rst
 engine_O_signoff,"top, run N with the ECO round's port buffer",signoff,0,0,10.3,0,0,196517,88084,make_signoff_O.rst
+engine_eco1,"top 1.1, NO_SLOT ECO on run O's layout, gates from the chains' starts",eco,-173.7,-1338.7,10.5,0,0,,,eco_no_slot.rst
+engine_eco2,"top 1.1, ECO with nearest repeaters and a repair held to new cells",eco,0,0,10.1,0,0,196555,88319,eco_no_slot.rst
+engine_eco3,"top 1.1, ECO with escaped register names",finish,0,0,10.1,0,0,196555,88319,eco_no_slot.rst
+engine_Q_finish,"top 1.1, ECO of run Q (make signoff), as eco3",finish,0,0,10.1,0,0,196555,88319,eco_no_slot.rst
