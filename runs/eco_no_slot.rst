@@ -207,13 +207,29 @@ the design's own bench as what binds at a release::
 25 of 30 is one short of the 26 that 85% needs, so a complete release run
 of the top fails on mutants.
 
+A second release run of the top (14 jobs, commit a41b7dd, on the same
+database) started at 23:33 once run Q had ended. Its mutants check failed as
+expected::
+
+    FAIL  mutants      1 of 2 items passed, 1322 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+It ran to the end in 78 minutes (29 checks passed, lock and drc on 600
+windows among them) and failed on mutants and on the ECO's goal of rerouted
+nets, as run Q did::
+
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 735 (at most 600)
+    SIGNOFF FAIL engine_no_slot (not signed off): 29 passed; failed: mutants, goals; not applicable: antenna, rebuilt, faults
+
 Failed or unchecked
 -------------------
 
 * The ECO's own goal on rerouted nets failed (735 against 600), as above.
   Sign-off of the top is therefore FAIL, not PASS.
-* The top's release run has no verdict (stopped, above). Its mutants bar
-  fails by run Q's figure, 25 of 30 against 26.
+* The top's release run fails on mutants (25 of 30 against 26) and on the
+  goal of rerouted nets; the first attempt was stopped, the second ran to
+  its verdict.
 * ``eco/cones.py`` keeps 4,355 endpoints whose cones differ from 1.0's in
   structure but agree on 256 random words. Random words do not prove them
   equal; sign-off's equivalence check of the final netlist against the
