@@ -6,8 +6,10 @@ usage: cones.py OLD_SYNTH NEW_SYNTH LAYOUT_NETLIST EDITS_TCL LIBERTY...
 Every register, clock gate, lane pin and output port of the new netlist is compared with the old netlist by the
 function of its input cone, simulated over random words at registers, ports and constants that both share by name. Where a
 cone differs or the register is new, the new netlist's cone is written out as cells to add, and the endpoint as a
-connection to change; the cone's leaves are the layout's own register outputs and ports. The Tcl that this writes
-calls the procedures of eco/no_slot.tcl.
+connection to change; the cone's leaves are the layout's own register outputs and ports. A net of a new cone that a
+gate of the layout's own netlist already computes is taken from that gate, where both cones read the same few leaves
+and agree on every assignment of them. The Tcl that this writes calls the procedures of
+eco/no_slot.tcl.
 """
 
 import hashlib
@@ -115,6 +117,7 @@ def lane_outputs(path):
 
 
 WIDTH = 256
+EXHAUSTIVE_LEAVES = 20
 MASK = (1 << WIDTH) - 1
 
 
@@ -156,6 +159,10 @@ class Signatures:
         self.netlist = netlist
         self.functions = functions
         self.memo = {}
+        self.mask = MASK
+
+    def leaf(self, key):
+        return leaf_word(key)
 
     def net(self, net):
         if net in self.memo:
@@ -191,27 +198,76 @@ class Signatures:
     def compute(self, net):
         netlist = self.netlist
         if net.startswith("const_"):
-            return MASK if net[-1] == "1" else 0
+            return self.mask if net[-1] == "1" else 0
         if net not in netlist.driver:
-            return leaf_word("undriven " + net)
+            return self.leaf("undriven " + net)
         name, pin = netlist.driver[net]
         if not name:
-            return leaf_word("port " + pin)
+            return self.leaf("port " + pin)
         kind = netlist.kind(name)
         pins = netlist.pins[name]
         if kind == "buffer":
             return self.memo[pins["A"]]
         if kind == "tie":
-            return MASK if netlist.cells[name].startswith("TIEHI") else 0
+            return self.mask if netlist.cells[name].startswith("TIEHI") else 0
         if kind in ("flop", "lane"):
-            return leaf_word("register %s/%s" % (name, pin))
+            return self.leaf("register %s/%s" % (name, pin))
         if kind == "icg":
-            return leaf_word("gate %x %x" % (self.memo[pins["CLK"]], self.memo[pins["ENA"]]))
+            return self.leaf("gate %x %x" % (self.memo[pins["CLK"]], self.memo[pins["ENA"]]))
         function = self.functions.get(netlist.cells[name], {}).get(pin)
         if function is None:
             raise SystemExit("cones: no function for %s pin %s" % (netlist.cells[name], pin))
         values = {key: self.memo[value] for key, value in pins.items() if not netlist.is_output(name, key)}
-        return eval(function, {}, {"v": values}) & MASK
+        return eval(function, {}, {"v": values}) & self.mask
+
+
+class Support(Signatures):
+    """The leaves (registers, ports, lane pins, undriven nets) that a net's cone reads, as the keys that
+    Signatures gives them."""
+
+    def leaf(self, key):
+        return frozenset([key])
+
+    def compute(self, net):
+        netlist = self.netlist
+        if net.startswith("const_"):
+            return frozenset()
+        if net not in netlist.driver:
+            return self.leaf("undriven " + net)
+        name, pin = netlist.driver[net]
+        if not name:
+            return self.leaf("port " + pin)
+        kind = netlist.kind(name)
+        if kind == "tie":
+            return frozenset()
+        if kind in ("flop", "lane"):
+            return self.leaf("register %s/%s" % (name, pin))
+        if kind == "icg":
+            return self.leaf("gate %s" % name)
+        return frozenset().union(*[self.memo[child] for child in self.children(net)])
+
+
+class Exhaustive(Signatures):
+    """Each net's value over every assignment of the given leaves: leaf i is the word whose bit j is bit i of
+    j, so that two cones over the same few leaves are equal exactly when their words are."""
+
+    def __init__(self, netlist, functions, leaves):
+        super().__init__(netlist, functions)
+        count = len(leaves)
+        self.mask = (1 << (1 << count)) - 1
+        self.words = {}
+        for index, key in enumerate(sorted(leaves)):
+            block = (1 << (1 << index)) - 1
+            period = 1 << (index + 1)
+            word = 0
+            for start in range(1 << index, 1 << count, period):
+                word |= block << start
+            self.words[key] = word
+
+    def leaf(self, key):
+        if key not in self.words:
+            raise SystemExit("cones: leaf %s is outside the support given" % key)
+        return self.words[key]
 
 
 class Structure(Signatures):
@@ -346,6 +402,40 @@ def main():
         if name and name not in layout_cells:
             raise SystemExit("cones: changed register %s is not in the layout" % name)
 
+    # A net of a new cone that a gate of the layout already computes is taken
+    # from that gate rather than built again. The gates are read from the
+    # layout's own netlist, since the layout's repairs resize, restructure
+    # and rename the synthesized logic. Equal words over random inputs only
+    # nominate a gate: it is taken where both cones read the same few leaves
+    # and agree on every assignment of them. A decode that is near constant
+    # over random words is thus never taken on its words alone.
+    layout = Netlist(layout_path)
+    layout_sig = Signatures(layout, functions)
+    layout_by_function = defaultdict(list)
+    for name in sorted(layout.cells):
+        if layout.kind(name) != "logic":
+            continue
+        for pin, net in sorted(layout.pins[name].items()):
+            if layout.is_output(name, pin):
+                layout_by_function[layout_sig.net(net)].append((name, pin, net))
+    layout_support = Support(layout, None)
+    new_support = Support(new, None)
+    reused = []
+    refused = [0]
+
+    def same_gate(net):
+        """A gate of the layout whose output equals this new-netlist net, or None."""
+        for name, pin, layout_net_name in layout_by_function.get(new_sig.net(net), []):
+            leaves = new_support.net(net)
+            if (leaves != layout_support.net(layout_net_name) or len(leaves) > EXHAUSTIVE_LEAVES
+                    or any(key.startswith("gate ") for key in leaves)):
+                refused[0] += 1
+                continue
+            if Exhaustive(layout, functions, leaves).net(layout_net_name) == Exhaustive(new, functions, leaves).net(net):
+                return name, pin, "%d leaves" % len(leaves)
+            refused[0] += 1
+        return None
+
     # Cone cells, shared between endpoints, named in the order found
     lines = ["# Generated by eco/cones.py from %s and %s; do not edit" % (old_path, new_path), ""]
     created = {}
@@ -380,6 +470,11 @@ def main():
             return created[net]
         if kind == "icg":
             raise SystemExit("cones: clock gate output %s reaches a data cone" % net)
+        same = same_gate(net)
+        if same is not None:
+            reused.append((net,) + same)
+            created[net] = "[eco_pin_net %s %s]" % (quote(same[0]), same[1])
+            return created[net]
         counter[0] += 1
         cell = "eco_no_slot_%d" % counter[0]
         out = "eco_no_slot_net_%d" % counter[0]
@@ -453,6 +548,9 @@ def main():
         print("cones: new register %s" % name)
     for name, pin in restructured:
         print("cones: kept %s %s, whose cone differs in structure only, equal on the random words" % (name or "port", pin))
+    for net, name, pin, proof in reused:
+        print("cones: net %s of the new cones is %s/%s of the layout (%s)" % (net, name, pin, proof))
+    print("cones: %d nets of the new cones taken from the layout, %d nominations refused" % (len(reused), refused[0]))
     print("cones: %d cells to add beside the new registers" % len(cells_added))
 
 

@@ -57,7 +57,7 @@ NO_SLOT_PNR_ENV = $(ENGINE_PNR_ENV) RESULTS_DIR=$(NO_SLOT) NETLIST=$(NO_SLOT)/sy
     ECO_START=$(ENGINE)/final.odb ECO_EDITS=$(NO_SLOT)/cones.tcl
 
 $(NO_SLOT)/eco.inputs: $(NO_SLOT)/cones.tcl $(ENGINE)/final.def FORCE
-	@$(STAMP) $@ $(NO_SLOT)/cones.tcl $(ENGINE)/final.def eco/no_slot.tcl $(ENGINE_LATE_FILES) $(ENGINE_FLOW)
+	@$(STAMP) $@ $(NO_SLOT)/cones.tcl $(ENGINE)/final.def eco/no_slot.tcl eco/fixed_wires.tcl $(ENGINE_LATE_FILES) $(ENGINE_FLOW)
 
 $(NO_SLOT)/7_eco.odb: $(NO_SLOT)/eco.inputs
 	@echo "ECO of the no-slot bits, log in $(NO_SLOT)/eco.log"

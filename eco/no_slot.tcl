@@ -7,6 +7,7 @@ source flow/setup.tcl
 source flow/engine/lane_views.tcl
 source flow/engine/report.tcl
 source flow/scan.tcl
+source eco/fixed_wires.tcl
 
 read_db $::env(ECO_START)
 set ::flow_scan_free 1
@@ -93,9 +94,11 @@ proc eco_connect {name pin net} {
     [[eco_inst $name] findITerm $pin] connect $net
 }
 
-# A new register becomes a scan flop at once. It takes the clock and scan
-# enable of a register of the same clock, and joins that register's chain
-# just ahead of it, so no chain changes clock and none gains a new end.
+# A new register becomes a scan flop at once, on the clock leaf of a
+# register of the same clock. Its scan enable and chain are set by
+# eco_stitch once every new register exists.
+set eco_flops {}
+
 proc eco_flop {name synth_master sibling_name data output} {
     set twin [scan_twin [[ord::get_db] findMaster $synth_master]]
     if {$twin eq "NULL"} {
@@ -107,16 +110,44 @@ proc eco_flop {name synth_master sibling_name data output} {
     lappend ::eco_new_insts $inst
     set sibling [eco_inst $sibling_name]
     dict set ::eco_anchor [$inst getName] $sibling
+    lappend ::eco_flops [list $inst $sibling]
     [$inst findITerm D] connect $data
     [$inst findITerm QN] connect $output
-    foreach pin {CLK SE} {
-        [$inst findITerm $pin] connect [eco_touch [[$sibling findITerm $pin] getNet]]
+    [$inst findITerm CLK] connect [eco_touch [[$sibling findITerm CLK] getNet]]
+}
+
+# The new registers of one bus form one segment, in bit order, that enters
+# the chain just ahead of the register beside the lowest bit, with that
+# register's scan enable: one chain net and one enable net of the start
+# change for each bus rather than one for each bit. The segment shares a
+# clock, so no chain changes clock and none gains a new end.
+proc eco_stitch {} {
+    set groups [dict create]
+    foreach entry $::eco_flops {
+        lassign $entry inst sibling
+        set name [$inst getName]
+        if {[regexp {^(.*)\\\[([0-9]+)\\\](.*)$} $name -> head index tail]} {
+            dict lappend groups "$head\[\]$tail" [list $index $inst $sibling]
+        } else {
+            dict lappend groups $name [list 0 $inst $sibling]
+        }
     }
-    set scan_pin [$sibling findITerm SI]
-    set previous [eco_touch [$scan_pin getNet]]
-    $scan_pin disconnect
-    $scan_pin connect $output
-    [$inst findITerm SI] connect $previous
+    dict for {key members} $groups {
+        set members [lsort -integer -index 0 $members]
+        set first [lindex $members 0 2]
+        set enable [eco_touch [[$first findITerm SE] getNet]]
+        set scan_pin [$first findITerm SI]
+        set previous [eco_touch [$scan_pin getNet]]
+        $scan_pin disconnect
+        foreach member $members {
+            set inst [lindex $member 1]
+            [$inst findITerm SE] connect $enable
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        $scan_pin connect $previous
+        puts "eco: scan segment of [llength $members] new registers ahead of [$first getName]"
+    }
 }
 
 proc eco_reconnect {name pin net} {
@@ -188,6 +219,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 source $::env(ECO_EDITS)
+eco_stitch
 set removed [eco_sweep]
 puts "eco: [llength $eco_new_insts] cells added, [llength $removed] cells removed: [join $removed { }]"
 
@@ -210,8 +242,33 @@ foreach name [lsort -unique $eco_ports] {
 }
 
 # Placement beside the logic that each new cell joins: a register at the
-# register whose clock and chain it shares, a gate at the mean of the
-# cells on its nets, found over a few passes since new gates feed each other
+# register whose clock and chain it shares, a gate at the mean of the cells
+# that its output drives, found over a few passes back from the registers,
+# since new gates feed each other. The late inputs of the new cones are
+# ports that reach the spine through chains of repeaters, and each input
+# then takes the repeater nearest to that place; an input from a register
+# far off has the cycle to cross the distance. A gate at the mean of its
+# drivers too sat tens of microns off its loads, on the far side of the
+# early inputs, and the port paths missed.
+proc eco_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && [$other isInputSignal]} {
+                lappend loads [$other getInst]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend loads $bterm
+        }
+    }
+    return $loads
+}
+
 proc eco_targets {target} {
     foreach inst $::eco_new_insts {
         set name [$inst getName]
@@ -228,28 +285,21 @@ proc eco_targets {target} {
             set sum_x 0.0
             set sum_y 0.0
             set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            foreach end [eco_loads $inst] {
+                if {[string match *dbBTerm* $end]} {
+                    set box [$end getBBox]
+                    set x [$box xMin]
+                    set y [$box yMin]
+                } elseif {[dict exists $target [$end getName]]} {
+                    lassign [dict get $target [$end getName]] x y
+                } elseif {[$end isPlaced]} {
+                    lassign [$end getLocation] x y
+                } else {
                     continue
                 }
-                foreach other [$net getITerms] {
-                    set neighbour [$other getInst]
-                    if {$neighbour eq $inst} {
-                        continue
-                    }
-                    set other_name [$neighbour getName]
-                    if {[dict exists $target $other_name]} {
-                        lassign [dict get $target $other_name] x y
-                    } elseif {[$neighbour isPlaced]} {
-                        lassign [$neighbour getLocation] x y
-                    } else {
-                        continue
-                    }
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
-                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
             }
             if {$count > 0} {
                 dict set target $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
@@ -261,8 +311,8 @@ proc eco_targets {target} {
 
 # A leaf of the 1.0 layout often reaches the spine through a chain of
 # repeaters (a port's input drives one 300 um across). A new gate takes
-# the signal from the repeater of the same polarity nearest to it, as the
-# 1.0 logic beside it does, rather than from the chain's start.
+# the signal from the repeater of the same polarity nearest to its loads,
+# as the 1.0 logic beside it does, rather than from the chain's start.
 proc eco_driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -353,7 +403,6 @@ proc eco_retap {target start_nets} {
 
 set target [eco_targets {}]
 puts "eco: [eco_retap $target $start_nets] inputs of new cells take a nearer repeater of their signal"
-set target [eco_targets {}]
 foreach inst $eco_new_insts {
     set name [$inst getName]
     if {![dict exists $target $name]} {
@@ -402,6 +451,10 @@ foreach net $eco_touched {
 puts "eco: [llength $eco_touched] nets touched, $rerouted of them unrouted to be routed again"
 global_route -end_incremental
 
+# The router keeps every wire that the ECO left alone and that passes more
+# than half a micron from a new cell, and routes the other nets around them
+set eco_pin_margin 500
+puts "eco: [eco_fix_wires $start_nets $start_masters $eco_touched FIXED] wires of the start held fixed while routing"
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $results/reports/eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
@@ -457,6 +510,9 @@ if {$worst_setup < $setup_margin || $worst_hold < 0 || $violators > 0} {
     eco_hold_start $start_masters $start_nets $eco_touched 0
     eco_legalize $masters
     global_route -end_incremental
+    # The repair's new cells join the cells whose pins the router must reach
+    eco_fix_wires $start_nets $start_masters $eco_touched ROUTED
+    puts "eco: [eco_fix_wires $start_nets $start_masters $eco_touched FIXED] wires of the start held fixed while routing"
     detailed_route -output_drc $results/reports/eco_repair_drc.rpt \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -467,6 +523,7 @@ if {$worst_setup < $setup_margin || $worst_hold < 0 || $violators > 0} {
     report_corner_slacks "after the repair round"
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 }
+puts "eco: [eco_fix_wires $start_nets $start_masters $eco_touched ROUTED] wires of the start routed again as before"
 report_checks -path_delay max -group_path_count 5 -digits 1 > $results/reports/eco_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $results/reports/eco_hold_paths.txt
 
