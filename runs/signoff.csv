@@ -28,19 +28,19 @@ engine_no_slot,bench_idle_start_ns,11348
 engine_no_slot,bench_intake_lines_per_kcycle,1000
 engine_no_slot,bench_line_to_drain_cycles,291
 engine_no_slot,bench_raw_intake_lines_per_kcycle,1000
-engine_no_slot,cell_area_um2,13123.6
+engine_no_slot,cell_area_um2,13119.3
 engine_no_slot,core_area_um2,85969.5
 engine_no_slot,die_area_um2,290761
 engine_no_slot,excepted_endpoints,20085
 engine_no_slot,exceptions,19
-engine_no_slot,hold_slack_ns,0.009353
+engine_no_slot,hold_slack_ns,0.008281
 engine_no_slot,max_delays_ns,11
 engine_no_slot,period_ns,1
-engine_no_slot,power_mw,311.652
-engine_no_slot,setup_slack_ns,0.031857
+engine_no_slot,power_mw,311.653
+engine_no_slot,setup_slack_ns,0.026238
 engine_no_slot,synth_cells,40161
 engine_no_slot,timed_endpoints,68503
-engine_no_slot,wire_length_um,2.6112e+06
+engine_no_slot,wire_length_um,2.60968e+06
 lane,bench_alloc_latency_cycles,4
 lane,bench_busy_end_ns,9692
 lane,bench_busy_start_ns,3548
