@@ -237,11 +237,17 @@ name their run (records in the run folder). The E rows name the runs of the
        ``clk`` chain, passes the functional checks but fails shift or loses
        coverage, and chain 48 must not end on a synchronizer's first stage.
      - medium
-     - The ECO inserts the new flops as scan flops and stitches each into a
-       chain of its own clock, keeping every chain at 2,000 flops or fewer.
+     - The ECO inserts the new flops as scan flops; the eight new flops of
+       each bus form one segment that enters a chain of their own clock
+       just ahead of the 1.0 flop beside the lowest bit, so no chain
+       gains an end and every chain stays at 2,000 flops or fewer.
      - the scan shift script on the ECO's netlist (all 49 chains shift
-       through, the longest of 1,711 flops); the placed-design check reads
-       the 1.0 placement, not the ECO's
+       through, the longest of 1,721 flops, run S); the placed-design check
+       reads the 1.0 placement, not the ECO's. Run by hand on the routed
+       DEFs, it reports the same eight misses for the signed-off 1.0 top and
+       for the ECO (chains 0, 1, 8, 12, 21 and 27 not traced to their scan
+       outputs): it was written for the placed DEF, and those misses were
+       not traced further
    * - E7
      - The functional-mode false paths to SI pins rest on the top's
        equivalence with ``scan_en`` held at 0, which run O proved for the

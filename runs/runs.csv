@@ -67,3 +67,15 @@ engine_eco1,"top 1.1, NO_SLOT ECO on run O's layout, gates from the chains' star
 engine_eco2,"top 1.1, ECO with nearest repeaters and a repair held to new cells",eco,0,0,10.1,0,0,196555,88319,eco_no_slot.rst
 engine_eco3,"top 1.1, ECO with escaped register names",finish,0,0,10.1,0,0,196555,88319,eco_no_slot.rst
 engine_Q_finish,"top 1.1, ECO of run Q (make signoff), as eco3",finish,0,0,10.1,0,0,196555,88319,eco_no_slot.rst
+engine_eco4,"top 1.1, ECO trial A: cone nets taken from 1.0 gates on random words alone",eco,-4324.4,-9706.3,9.0,0,0,,,eco_no_slot.rst
+engine_eco5,"top 1.1, ECO trial B: taken only where proved on the 1.0 synthesis, one scan segment per bus",eco,-182.0,-1406.6,10.2,0,0,,,eco_no_slot.rst
+engine_eco6,"top 1.1, ECO trial C: B with gates at the mean of drivers and loads",eco,0,0,10.2,0,0,,,eco_no_slot.rst
+engine_eco7,"top 1.1, ECO trial D: C without the nearest-repeater choice",eco,-176.6,-1323.9,10.0,0,0,,,eco_no_slot.rst
+engine_eco8,"top 1.1, ECO trial E: C with untouched start wires fixed beyond 0.5 um of new cells",eco,-124.8,-914.5,10.2,0,0,,,eco_no_slot.rst
+engine_eco9,"top 1.1, ECO trial F: E with the margin at 0",eco,-124.5,-914.6,9.6,0,2,,,eco_no_slot.rst
+engine_eco10,"top 1.1, ECO trial H: gates taken from the 1.0 layout's own netlist",eco,-153.4,,9.7,0,0,,,eco_no_slot.rst
+engine_eco11,"top 1.1, ECO trial I: H with repeaters chosen near the loads",eco,-286.6,,10.1,0,0,,,eco_no_slot.rst
+engine_eco12,"top 1.1, ECO trial J: H with gates at the mean of their loads",eco,0,0,10.3,0,0,,,eco_no_slot.rst
+engine_eco13,"top 1.1, ECO trial K: J with untouched start wires fixed beyond 0.5 um of new cells",eco,0,0,9.5,0,0,196551,88263,eco_no_slot.rst
+engine_eco14,"top 1.1, ECO trial L: K with the margin at 0.25 um",eco,0,0,9.3,0,0,,,eco_no_slot.rst
+engine_S_finish,"top 1.1, ECO of run S (make signoff), as eco13",finish,0,0,9.5,0,0,196551,88263,eco_no_slot.rst
