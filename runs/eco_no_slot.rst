@@ -371,8 +371,9 @@ The row that listed the first attempt's miss was still in the checkout.
 Commit 959b0af removed it, the clone was fast-forwarded to it (that file
 alone changes), and the top's sign-off ran again in the same clone on the
 same databases, with ``make signoff-no-slot``, which then runs the top's
-own checks again; those had not ended when this record was written, and the
-figures below come from their run on trial K's database:
+own checks again. Those ended at 06:50:26 with ``no-slot own checks:
+failed: none; open in signoff/pending: none`` (make exit 0) and the same
+figures as their earlier run on trial K's database, quoted below:
 
 The second sign-off (9 jobs, started 04:34:40) ended::
 
