@@ -9,6 +9,12 @@ SHELL := /bin/bash
 
 BUILD := build
 
+# Speed grade: empty for the 1.0 GHz grade, _1100 for the 1.1 GHz grade. A
+# grade builds both levels from the same rules in folders, flow settings,
+# constraints and sign-off configurations named with its suffix.
+GRADE :=
+GRADE_PERIOD_NS := $(if $(filter _1100,$(GRADE)),0.909,1.0)
+
 # Each stage depends on a stamp that is rewritten only when the content of its
 # inputs changes, so that a stage reruns on content and not on dates
 STAMP := scripts/stamp.sh
@@ -45,7 +51,12 @@ cell_libs = $(foreach flavour,LVT RVT SLVT, \
 # DICTIONARY_DEPTH=N on the command line builds a trial at that depth in a
 # folder of its own; without it the RTL's default stands.
 
-LANE := $(BUILD)/lane$(if $(DICTIONARY_DEPTH),_depth$(DICTIONARY_DEPTH))
+LANE := $(BUILD)/lane$(GRADE)$(if $(DICTIONARY_DEPTH),_depth$(DICTIONARY_DEPTH))
+LANE_BLOCK := lane$(GRADE)
+LANE_SDC := constraints/lane$(GRADE)_func.sdc
+LANE_SHIFT_SDC := constraints/lane$(GRADE)_shift.sdc
+LANE_CONFIG := signoff/lane$(GRADE).toml
+LANE_GRADE_FILES := $(if $(GRADE),$(sort $(wildcard flow/$(LANE_BLOCK)/*.tcl)))
 LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 LANE_PARAMETERS := $(if $(DICTIONARY_DEPTH),DICTIONARY_DEPTH $(DICTIONARY_DEPTH))
 LANE_LIBS := $(call cell_libs,SS) $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram7_256x32.lib
@@ -58,18 +69,18 @@ LANE_CLOCK_GATE := ICGx1_ASAP7_75t_L
 LANE_SYNTH_ENV := SYNTH_TOP=lane SYNTH_OUT=$(LANE) SYNTH_THREADS=$(SYNTH_THREADS) \
     SYNTH_LIBS="$(LANE_LIBS)" SYNTH_DONT_USE="$(LANE_DONT_USE)" \
     SYNTH_RTL="$(LANE_RTL)" SYNTH_PARAMETERS="$(LANE_PARAMETERS)" SYNTH_RESET=rst_n \
-    SYNTH_CLOCK_GATE=$(LANE_CLOCK_GATE) SYNTH_SDC=constraints/lane_func.sdc
+    SYNTH_CLOCK_GATE=$(LANE_CLOCK_GATE) SYNTH_SDC=$(LANE_SDC)
 
-LANE_PNR_ENV = BLOCK=lane PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LANE) \
-    NETLIST=$(LANE)/synth.v FLOW_SDC=constraints/lane_func.sdc \
+LANE_PNR_ENV = BLOCK=$(LANE_BLOCK) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LANE) \
+    NETLIST=$(LANE)/synth.v FLOW_SDC=$(LANE_SDC) \
     FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
-LANE_FLOW_FILES := flow/setup.tcl flow/lane/setup.tcl constraints/lane_func.sdc $(PNR_FILES)
+LANE_FLOW_FILES := flow/setup.tcl flow/lane/setup.tcl $(LANE_GRADE_FILES) $(LANE_SDC) $(PNR_FILES)
 LANE_FLOW = $(LANE_FLOW_FILES) -- "$(call PNR_RUN,,)"
 
 # Synthesis
 
 $(LANE)/synth.inputs: $(PLATFORM) FORCE
-	@$(STAMP) $@ $(LANE_RTL) constraints/lane_func.sdc $(SYNTH_FILES) \
+	@$(STAMP) $@ $(LANE_RTL) $(LANE_SDC) $(SYNTH_FILES) \
 	    -- "$(SYNTH_RUN) $(SYNTH_THREADS)" "$(LANE_PARAMETERS)" "$(LANE_DONT_USE)" "$(LANE_CLOCK_GATE)" "$(LANE_LIBS)"
 
 $(LANE)/synth.v: $(LANE)/synth.inputs
@@ -179,7 +190,7 @@ $(LANE)/abstract.inputs: $(LANE)/final.def FORCE
 	@$(STAMP) $@ $(LANE)/final.odb flow/abstract.tcl scripts/obstruct_lef.py $(LANE_FLOW) \
 	    -- "$(LANE_VIEW_CORNERS)" "$(LANE_OBSTRUCTED)"
 
-$(LANE)/abstract.sdc: constraints/lane_func.sdc
+$(LANE)/abstract.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -205,14 +216,14 @@ $(LANE)/lec.pass: $(LANE)/2_place.odb $(LEC_FILES)
 	    $(LEC_RUN) $(LANE)/lec $(LANE)/2_place.v $(LANE)/synth_hints > $(LANE)/lec.log 2>&1
 	touch $@
 
-$(LANE)/early.pass: $(LANE)/2_place.odb signoff/lane.toml signoff/lane.limits.toml \
-    constraints/lane_func.sdc constraints/lane_shift.sdc
+$(LANE)/early.pass: $(LANE)/2_place.odb $(LANE_CONFIG) signoff/lane$(GRADE).limits.toml \
+    $(LANE_SDC) $(LANE_SHIFT_SDC)
 	@echo "lane early sign-off, log in $(LANE)/early.log"
 	rm -f $@
-	signoff run signoff/lane.toml --early $(LANE)/2_place.def --out $(LANE)/early > $(LANE)/early.log 2>&1
+	signoff run $(LANE_CONFIG) --early $(LANE)/2_place.def --out $(LANE)/early > $(LANE)/early.log 2>&1
 	touch $@
 
-$(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl $(LANE_FLOW_FILES)
+$(LANE)/check_placed.pass: $(LANE)/2_place.odb scripts/check_placed.tcl scripts/check_paths.tcl $(LANE_FLOW_FILES)
 	@echo "lane floorplan and scan targets, log in $(LANE)/check_placed.log"
 	rm -f $@
 	$(LANE_PNR_ENV) FLOW_CORNERS=slow PLACED_DEF=$(LANE)/2_place.def \
@@ -256,6 +267,17 @@ $(LANE)/checks/slvt.pass: $(LANE)/final.def scripts/slvt_share.py
 	python3 scripts/slvt_share.py $(LANE)/final.v $(LANE_SLVT_PCT) lane_slvt
 	touch $@
 
+# The placed-design check again on the final DEF, after clock tree, hold
+# repair, routing and fill
+$(LANE)/checks/placed_final.pass: $(LANE)/final.def scripts/check_placed.tcl scripts/check_paths.tcl $(LANE_FLOW_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LANE_PNR_ENV) FLOW_CORNERS=slow CHECK_STAGE=final PLACED_DEF=$(LANE)/final.def \
+	    $(call PNR_SCRIPT,scripts/check_placed.tcl) > $(@D)/placed_final.log 2>&1 \
+	    || { grep -h "^check_placed\|FAIL\|Error" $(@D)/placed_final.log; exit 1; }
+	grep -h "^check_placed" $(@D)/placed_final.log
+	touch $@
+
 $(LANE)/checks/withdrawn.pass: $(LANE)/final.def scripts/check_withdrawn.sh
 	@mkdir -p $(@D)
 	rm -f $@
@@ -266,7 +288,8 @@ $(LANE)/checks/withdrawn.pass: $(LANE)/final.def scripts/check_withdrawn.sh
 PENDING := $(firstword $(wildcard signoff/pending tb/pending) signoff/pending)
 
 LANE_CHECKS := lane_clock_slow_ps:clock_slow lane_clock_fast_ps:clock_fast \
-    lane_utilization_pct:utilization lane_slvt_pct:slvt lane_withdrawn:withdrawn
+    lane_utilization_pct:utilization lane_slvt_pct:slvt lane_withdrawn:withdrawn \
+    lane_placed_final:placed_final
 
 .PHONY: lane-own-checks
 lane-own-checks:
@@ -289,7 +312,7 @@ $(LANE)/lane.png: $(LANE)/final.def scripts/layout_picture.tcl
 
 .PHONY: signoff-lane
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png
-	signoff run signoff/lane.toml -j 7 > $(LANE)/signoff.log 2>&1 || { tail -n 40 $(LANE)/signoff.log; exit 1; }
+	signoff run $(LANE_CONFIG) -j 7 > $(LANE)/signoff.log 2>&1 || { tail -n 40 $(LANE)/signoff.log; exit 1; }
 	tail -n 3 $(LANE)/signoff.log
 	$(MAKE) lane-own-checks
 
@@ -302,6 +325,17 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png
 signoff:
 	$(MAKE) -j 2 signoff-lane no-slot-layout
 	$(MAKE) signoff-no-slot
+
+# The 1.1 GHz grade: both levels from release 1.1's RTL in folders of their
+# own, the lane's sign-off beside the top's layout, then the top's sign-off
+# and own checks
+.PHONY: signoff-1100 layout-1100
+layout-1100:
+	$(MAKE) GRADE=_1100 -j 2 lane-gds engine-layout
+
+signoff-1100:
+	$(MAKE) GRADE=_1100 -j 2 signoff-lane engine-layout
+	$(MAKE) GRADE=_1100 signoff-engine
 
 # Targets
 

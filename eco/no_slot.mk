@@ -23,7 +23,7 @@ $(NO_SLOT_SRC).done: $(NO_SLOT_SRC).inputs
 	patch -p1 -d $(NO_SLOT_SRC) --no-backup-if-mismatch < $(NO_SLOT_PATCH) > $(NO_SLOT)/patch.log
 	touch $@
 
-NO_SLOT_RTL = $(addprefix $(NO_SLOT_SRC)/,$(ENGINE_RTL))
+NO_SLOT_RTL = $(addprefix $(NO_SLOT_SRC)/,$(ENGINE_RTL_FILES))
 
 # Synthesis of the patched top, with the settings of the 1.0 top
 
@@ -125,6 +125,16 @@ $(NO_SLOT_CHECKS_DIR)/slvt.pass: $(NO_SLOT)/final.def scripts/engine_slvt_share.
 	@mkdir -p $(@D)
 	rm -f $@
 	python3 scripts/engine_slvt_share.py $(NO_SLOT)/final.v 25
+	touch $@
+
+$(NO_SLOT_CHECKS_DIR)/placed_final.pass: $(NO_SLOT)/final.def scripts/engine_check_placed.tcl scripts/check_paths.tcl \
+    $(ENGINE_FLOW_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(NO_SLOT_PNR_ENV) FLOW_CORNERS=slow PLACED_DEF=$(NO_SLOT)/final.def \
+	    $(call PNR_SCRIPT,scripts/engine_check_placed.tcl) > $(@D)/placed_final.log 2>&1 \
+	    || { grep -h "^engine_check_placed\|^check_placed\|FAIL\|Error" $(@D)/placed_final.log; exit 1; }
+	tail -n 2 $(@D)/placed_final.log
 	touch $@
 
 $(NO_SLOT_CHECKS_DIR)/withdrawn.pass: $(NO_SLOT)/final.def scripts/check_withdrawn.sh

@@ -1,7 +1,9 @@
-# Floorplan and scan targets of a placed block (PLACED_DEF)
+# Floorplan and scan targets of a placed block (PLACED_DEF): its placed DEF
+# with CHECK_STAGE=placed, the default, or its final DEF with CHECK_STAGE=final
 
 source flow/setup.tcl
-source flow/scan.tcl
+source scripts/check_paths.tcl
+set stage [check_stage]
 read_def $::env(PLACED_DEF)
 
 set block [ord::get_db_block]
@@ -37,13 +39,16 @@ if {($core_height / $site_height) % 2 != 0} {
     fail "core holds an odd number of rows"
 }
 
+# Fill counts in no stage, as in the sign-off figure
 set cell_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match FILLER* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     } else {
@@ -54,7 +59,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$cell_area / (double($core_width) * $core_height)}]
-if {$utilization > $target_utilization} {
+# Final: routing has grown into the margin, and the lane's utilization check holds the routed area
+if {$stage eq "placed" && $utilization > $target_utilization} {
     fail "utilization [format %.1f%% [expr {100 * $utilization}]] is over the [expr {100 * $target_utilization}]% that routing grows into"
 }
 
@@ -258,7 +264,7 @@ proc loads_through_buffers {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDF* $master] && $pin eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[is_repeater [$inst getMaster]] ne ""} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -280,7 +286,10 @@ foreach inst $cells {
     }
 }
 
-set chain_count [tcl::mathop::+ {*}[dict values $scan_chains]]
+# Each flop's clock is traced through the clock tree's buffers, inverters
+# and gates, and must be its chain's clock, uninverted
+set chain_clocks [chain_clocks]
+set chain_count [llength $chain_clocks]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm "$scan_in_port\[$chain\]"]
@@ -309,7 +318,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             break
         }
         dict set flops [$target getName] 1
-        dict set clocks [clock_source [$target findITerm CLK]] 1
+        lassign [clock_root [$target findITerm CLK]] clock inverters where
+        if {$clock eq ""} {
+            fail "chain $chain: [$target getName] has no clock, its clock path stops where $where"
+        } elseif {$inverters % 2} {
+            fail "chain $chain: [$target getName] takes $clock through $inverters inverters"
+        }
+        dict set clocks $clock 1
         set last $target
         incr length
         set net [[$target findITerm QN] getNet]
@@ -320,8 +335,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$length > $scan_chain_limit} {
         fail "chain $chain holds $length flops, over $scan_chain_limit"
     }
-    if {[dict size $clocks] != 1} {
-        fail "chain $chain mixes clocks [dict keys $clocks]"
+    if {$length == 0} {
+        fail "chain $chain holds no flop"
+    } elseif {[dict keys $clocks] ne [list [lindex $chain_clocks $chain]]} {
+        fail "chain $chain is on clocks [dict keys $clocks], not [lindex $chain_clocks $chain]"
     }
     if {$last ne "" && [string match $synchronizer_pattern [$last getName]]} {
         fail "chain $chain ends on synchronizer stage [$last getName]"
@@ -350,8 +367,9 @@ while {[llength $queue]} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
-            set parity [expr {$inverted ^ [string match INV* $master]}]
+        set kind [is_repeater [$inst getMaster]]
+        if {$kind ne ""} {
+            set parity [expr {$inverted ^ ($kind eq "inverter")}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
                     lappend queue [$output getNet] $parity
@@ -371,8 +389,8 @@ foreach inst $cells {
     }
 }
 
-puts [format "check_placed: core %s x %s um, utilization %.1f%%, %d macros, %d pin channels, scan chains %s" \
-    [microns $core_width] [microns $core_height] [expr {100 * $utilization}] [llength $macros] \
+puts [format "check_placed: %s DEF, core %s x %s um, utilization %.1f%%, %d macros, %d pin channels, scan chains %s" \
+    $stage [microns $core_width] [microns $core_height] [expr {100 * $utilization}] [llength $macros] \
     [llength $channels] [join $lengths {, }]]
 if {[llength $failures]} {
     error "check_placed: [llength $failures] targets missed"

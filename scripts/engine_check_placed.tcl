@@ -1,9 +1,10 @@
 # Holds the placed engine and its flow settings to the floorplan and scan
-# targets. Reads PLACED_DEF and LANE_NETLIST; fails with a list of what misses.
+# targets. Reads PLACED_DEF, its placed DEF or its final DEF alike, and
+# LANE_NETLIST; fails with a list of what misses.
 
 source flow/setup.tcl
 source flow/engine/lane_views.tcl
-source flow/scan.tcl
+source scripts/check_paths.tcl
 read_def $::env(PLACED_DEF)
 
 set block [ord::get_db_block]
@@ -121,8 +122,8 @@ foreach net {VDD VSS} {
 # Scan chains, traced from each scan input: one clock each, at most the
 # limit, and no chain ending on a synchronizer's first stage
 
-# Scan inputs and ports that a net reaches, through buffers and inverters
-# that port buffering or repair put in its way
+# Scan inputs and ports that a net reaches, through the buffers and
+# inverters that port buffering, repair and hold fixing put in its way
 proc scan_loads {net} {
     set found {}
     set queue [list $net]
@@ -145,7 +146,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI" || ($master eq $::lane_master && [string match "$::scan_in_port*" $pin])} {
                 lappend found [list pin $iterm]
-            } elseif {[regexp {^(BUF|INV)} $master]} {
+            } elseif {[is_repeater [$inst getMaster]] ne ""} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -159,7 +160,21 @@ proc scan_loads {net} {
 
 set lane_flops [regexp -all -line {^\s*SDF\w+\s} [read [open $::env(LANE_NETLIST)]]]
 set lane_length [expr {($lane_flops + $lane_chains - 1) / $lane_chains}]
-set chain_count [tcl::mathop::+ {*}[dict values $scan_chains]]
+# Each flop's and lane's clock is traced through the clock tree's buffers,
+# inverters and gates, and must be its chain's clock, uninverted
+proc chain_clock {chain pin} {
+    lassign [clock_root $pin] clock inverters where
+    set inst [[$pin getInst] getName]
+    if {$clock eq ""} {
+        fail "chain $chain: $inst has no clock, its clock path stops where $where"
+    } elseif {$inverters % 2} {
+        fail "chain $chain: $inst takes $clock through $inverters inverters"
+    }
+    return $clock
+}
+
+set chain_clocks [chain_clocks]
+set chain_count [llength $chain_clocks]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
@@ -184,12 +199,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set inst [$next getInst]
         if {[[$inst getMaster] getName] eq $lane_master} {
             incr length $lane_length
-            dict set clocks [clock_source [$inst findITerm clk]] 1
+            dict set clocks [chain_clock $chain [$inst findITerm clk]] 1
             set net [[$inst findITerm [string map [list $scan_in_port $scan_out_port] [[$next getMTerm] getName]]] getNet]
             set last ""
         } else {
             incr length
-            dict set clocks [clock_source [$inst findITerm CLK]] 1
+            dict set clocks [chain_clock $chain [$inst findITerm CLK]] 1
             set net [[$inst findITerm QN] getNet]
             set last $inst
         }
@@ -197,8 +212,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {!$ended} {
         fail "chain $chain does not reach $out"
     }
-    if {[dict size $clocks] != 1} {
-        fail "chain $chain mixes clocks: [dict keys $clocks]"
+    if {$length == 0} {
+        fail "chain $chain holds no flop"
+    } elseif {[dict keys $clocks] ne [list [lindex $chain_clocks $chain]]} {
+        fail "chain $chain is on clocks [dict keys $clocks], not [lindex $chain_clocks $chain]"
     }
     if {$length > $scan_chain_limit} {
         fail "chain $chain holds $length flops, over $scan_chain_limit"
@@ -213,3 +230,4 @@ puts "engine_check_placed: die [microns [$die dx]] x [microns [$die dy]] um, spi
 if {[llength $failures]} {
     error "engine_check_placed: [llength $failures] targets missed"
 }
+puts "engine_check_placed: every target met"

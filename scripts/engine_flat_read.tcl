@@ -47,7 +47,8 @@ foreach lane $lanes {
 # Constraints after the parasitics, since port budgets count from the
 # built tree's mean arrival
 set ::clock_tree_built 1
-read_sdc constraints/engine_$mode.sdc
+set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
+read_sdc constraints/engine${grade}_$mode.sdc
 
 # The memories have one typical view, so they take the lane's wider derate
 set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]

@@ -9,7 +9,7 @@ tests/engine_power_dump.sv dumping every net of the top and the lanes from the
 start of the busy window to the end of the idle one. OUT_DIR gets window.vcd
 and windows.env, which exports the four times in ns. BENCH_ROOT, if set, is a
 folder whose tb/, tests/ and tests/cases replace the repository's (a patched
-copy of a later release).
+copy of a later release), and BENCH_PERIOD_NS the clock period (1.0 unless set).
 """
 import os
 import re
@@ -24,7 +24,8 @@ WINDOWS = ("busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns")
 
 
 def workload(simulate, files, log, *plusargs):
-    command = [simulate, "engine_tb", log] + files + ["+test=workload", "+period_ns=1.0", *plusargs]
+    period = os.environ.get("BENCH_PERIOD_NS", "1.0")
+    command = [simulate, "engine_tb", log] + files + ["+test=workload", f"+period_ns={period}", *plusargs]
     if os.environ.get("BENCH_ROOT"):
         command.append("+cases=" + os.path.join(os.environ["BENCH_ROOT"], "tests", "cases"))
     with open(log + ".run", "w") as handle:

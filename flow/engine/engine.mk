@@ -2,14 +2,24 @@
 # laid out around the lane's abstract. Included by the top-level Makefile,
 # after the platform, the cell libraries and the lane.
 
-ENGINE := $(BUILD)/engine
+ENGINE := $(BUILD)/engine$(GRADE)
+ENGINE_BLOCK := engine$(GRADE)
 ENGINE_THREADS := 8
-ENGINE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-ENGINE_SDC := constraints/engine_func.sdc
+ENGINE_RTL_FILES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+ENGINE_SDC := constraints/engine$(GRADE)_func.sdc
+ENGINE_SHIFT_SDC := constraints/engine$(GRADE)_shift.sdc
+ENGINE_CONFIG := signoff/engine$(GRADE).toml
+ENGINE_GRADE_FILES := $(if $(GRADE),$(sort $(wildcard flow/$(ENGINE_BLOCK)/*.tcl)))
+
+# A grade is built from release 1.1's RTL, the patched copy of eco/, and is
+# checked with release 1.1's bench
+ENGINE_SOURCE := $(if $(GRADE),$(BUILD)/no_slot/src)
+ENGINE_SOURCE_DONE := $(if $(GRADE),$(BUILD)/no_slot/src.done)
+ENGINE_RTL := $(addprefix $(if $(GRADE),$(ENGINE_SOURCE)/),$(ENGINE_RTL_FILES))
 
 # The lane's RTL gives the black boxes their ports; its body is not read
 ENGINE_BLACK_BOXES := lane
-ENGINE_BOX_RTL := rtl/lane/lane.sv
+ENGINE_BOX_RTL := $(if $(GRADE),$(ENGINE_SOURCE)/)rtl/lane/lane.sv
 
 # Same cell rules as the lane: LVT flops with a scan twin, LVT clock gates
 ENGINE_LIBS := $(call cell_libs,SS)
@@ -32,12 +42,12 @@ ENGINE_SYNTH_ENV := SYNTH_TOP=engine SYNTH_OUT=$(ENGINE) SYNTH_THREADS=$(ENGINE_
 # they take no part in the lane's stage stamps
 ENGINE_HOOKS := tools/engine_hooks
 
-ENGINE_PNR_ENV = BLOCK=engine PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ENGINE) \
+ENGINE_PNR_ENV = BLOCK=$(ENGINE_BLOCK) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ENGINE) \
     NETLIST=$(ENGINE)/synth.v FLOW_SDC=$(ENGINE_SDC) \
     FLOW_THREADS=$(ENGINE_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ENGINE_HOOKS=$(ENGINE_HOOKS) \
     LANE_VIEW_LEF=$(LANE_VIEWS)/lane.lef LANE_VIEW_LIBS="$(ENGINE_LANE_LIBS)" \
     LANE_NETLIST=$(LANE)/2_place.v
-ENGINE_FLOW_FILES := flow/setup.tcl flow/engine/setup.tcl flow/engine/lane_views.tcl \
+ENGINE_FLOW_FILES := flow/setup.tcl flow/engine/setup.tcl $(ENGINE_GRADE_FILES) flow/engine/lane_views.tcl \
     flow/engine/engine.mk $(ENGINE_SDC) $(PNR_FILES) $(wildcard $(ENGINE_HOOKS)/*.tcl)
 ENGINE_FLOW = $(ENGINE_FLOW_FILES) -- "$(call PNR_RUN,,)"
 
@@ -45,7 +55,7 @@ $(ENGINE)/%: PNR_THREADS := $(ENGINE_THREADS)
 
 # Synthesis
 
-$(ENGINE)/synth.inputs: $(PLATFORM) FORCE
+$(ENGINE)/synth.inputs: $(PLATFORM) $(ENGINE_SOURCE_DONE) FORCE
 	@$(STAMP) $@ $(ENGINE_RTL) $(ENGINE_BOX_RTL) $(ENGINE_SDC) $(SYNTH_FILES) flow/engine/engine.mk \
 	    -- "$(SYNTH_RUN) $(ENGINE_THREADS)" "$(ENGINE_BLACK_BOXES)" "$(ENGINE_DONT_USE)" \
 	    "$(ENGINE_CLOCK_GATE)" "$(ENGINE_LIBS)"
@@ -88,14 +98,14 @@ engine-bumps: $(ENGINE)/1_floorplan.odb
 
 # Checks of the placed engine
 
-$(ENGINE)/early.pass: $(ENGINE)/2_place.odb signoff/engine.toml signoff/engine.limits.toml \
-    constraints/engine_func.sdc constraints/engine_shift.sdc
+$(ENGINE)/early.pass: $(ENGINE)/2_place.odb $(ENGINE_CONFIG) signoff/engine$(GRADE).limits.toml \
+    $(ENGINE_SDC) $(ENGINE_SHIFT_SDC)
 	@echo "engine early sign-off, log in $(ENGINE)/early.log"
 	rm -f $@
-	signoff run signoff/engine.toml --early $(ENGINE)/2_place.def > $(ENGINE)/early.log 2>&1
+	signoff run $(ENGINE_CONFIG) --early $(ENGINE)/2_place.def --out $(ENGINE)/early > $(ENGINE)/early.log 2>&1
 	touch $@
 
-$(ENGINE)/check_placed.pass: $(ENGINE)/2_place.odb scripts/engine_check_placed.tcl $(ENGINE_FLOW_FILES)
+$(ENGINE)/check_placed.pass: $(ENGINE)/2_place.odb scripts/engine_check_placed.tcl scripts/check_paths.tcl $(ENGINE_FLOW_FILES)
 	@echo "engine floorplan and scan targets, log in $(ENGINE)/check_placed.log"
 	rm -f $@
 	$(ENGINE_PNR_ENV) FLOW_CORNERS=slow PLACED_DEF=$(ENGINE)/2_place.def \
@@ -185,11 +195,11 @@ $(ENGINE)/engine.png: $(ENGINE)/final.def scripts/engine_picture.tcl
 
 ENGINE_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(ENGINE_THREADS) \
     TOP_NETLIST=$(ENGINE)/final.v TOP_SPEF=$(ENGINE)/final_$(1).spef \
-    LANE_NETLIST=$(LANE)/final.v LANE_SPEF=$(LANE_SPEF_$(1)) FLAT_CORNER=$(1)
+    LANE_NETLIST=$(LANE)/final.v LANE_SPEF=$(LANE_SPEF_$(1)) FLAT_CORNER=$(1) FLAT_GRADE=$(GRADE)
 LANE_SPEF_slow := $(LANE_VIEWS)/lane_slow.spef
 LANE_SPEF_typical := $(LANE_VIEWS)/lane_typical.spef
 LANE_SPEF_fast := $(LANE_VIEWS)/lane_fast.spef
-ENGINE_FLAT_INPUTS := $(ENGINE)/final.def $(LANE)/final.def scripts/engine_flat_read.tcl constraints/engine_func.sdc
+ENGINE_FLAT_INPUTS := $(ENGINE)/final.def $(LANE)/final.def scripts/engine_flat_read.tcl $(ENGINE_SDC)
 
 $(ENGINE)/checks/flat_timing_%.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_timing.tcl
 	@mkdir -p $(@D)
@@ -200,7 +210,7 @@ $(ENGINE)/checks/flat_timing_%.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_t
 	grep -h "^flat\|FIGURE" $(@D)/flat_timing_$*.log
 	touch $@
 
-$(ENGINE)/checks/flat_shift_%.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_timing.tcl constraints/engine_shift.sdc
+$(ENGINE)/checks/flat_shift_%.pass: $(ENGINE_FLAT_INPUTS) scripts/engine_flat_timing.tcl $(ENGINE_SHIFT_SDC)
 	@mkdir -p $(@D)
 	rm -f $@
 	$(call ENGINE_FLAT_ENV,$*) FLAT_MODE=shift FLAT_REPORT=$(@D)/flat_shift_$* \
@@ -223,6 +233,17 @@ $(ENGINE)/checks/slvt.pass: $(ENGINE)/final.def scripts/engine_slvt_share.py
 	python3 scripts/engine_slvt_share.py $(ENGINE)/final.v 25
 	touch $@
 
+# The placed-design check again on the final DEF, after clock tree, hold
+# repair, routing and fill
+$(ENGINE)/checks/placed_final.pass: $(ENGINE)/final.def scripts/engine_check_placed.tcl scripts/check_paths.tcl $(ENGINE_FLOW_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(ENGINE_PNR_ENV) FLOW_CORNERS=slow PLACED_DEF=$(ENGINE)/final.def \
+	    $(call PNR_SCRIPT,scripts/engine_check_placed.tcl) > $(@D)/placed_final.log 2>&1 \
+	    || { grep -h "^engine_check_placed\|^check_placed\|FAIL\|Error" $(@D)/placed_final.log; exit 1; }
+	tail -n 2 $(@D)/placed_final.log
+	touch $@
+
 $(ENGINE)/checks/withdrawn.pass: $(ENGINE)/final.def scripts/check_withdrawn.sh
 	@mkdir -p $(@D)
 	rm -f $@
@@ -243,10 +264,10 @@ $(ENGINE)/checks/scan_shift.pass: $(ENGINE_FINAL_NETLISTS) scripts/engine_scan_c
 	touch $@
 
 $(ENGINE)/checks/power/windows.env: $(ENGINE_FINAL_NETLISTS) scripts/engine_power_activity.py \
-    tests/engine_power_dump.sv tb/engine_tb.sv tb/engine_scoreboard.sv
+    tests/engine_power_dump.sv tb/engine_tb.sv tb/engine_scoreboard.sv $(ENGINE_SOURCE_DONE)
 	@mkdir -p $(@D)
 	rm -f $@
-	python3 scripts/engine_power_activity.py $(ENGINE_SIMULATE) $(PLATFORM_DIR) $(ENGINE)/final.v \
+	$(if $(GRADE),BENCH_ROOT=$(ENGINE_SOURCE)) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) python3 scripts/engine_power_activity.py $(ENGINE_SIMULATE) $(PLATFORM_DIR) $(ENGINE)/final.v \
 	    $(LANE)/final.v $(@D) > $(@D)/activity.log 2>&1 || { tail -n 5 $(@D)/activity.log; exit 1; }
 
 $(ENGINE)/checks/idle_power.pass: $(ENGINE)/checks/power/windows.env scripts/engine_idle_power.tcl \
@@ -262,16 +283,17 @@ $(ENGINE)/checks/idle_power.pass: $(ENGINE)/checks/power/windows.env scripts/eng
 # Four-state run of the RTL from an all-unknown start through its resets
 
 $(ENGINE)/checks/reset_x.pass: scripts/check_reset_x.py tests/reset_x_tb.sv designs/engine.json \
-    $(ENGINE_RTL)
+    $(ENGINE_SOURCE_DONE) $(ENGINE_RTL)
 	@mkdir -p $(@D)
 	rm -f $@
-	python3 scripts/check_reset_x.py --simulator $(ENGINE_SIMULATE) --out $(@D)/reset_x
+	python3 scripts/check_reset_x.py --simulator $(ENGINE_SIMULATE) $(if $(GRADE),--rtl-root $(ENGINE_SOURCE)) \
+	    --out $(@D)/reset_x
 	touch $@
 
 ENGINE_CHECKS := engine_flat_timing_slow:flat_timing_slow engine_flat_timing_fast:flat_timing_fast \
     engine_flat_shift_slow:flat_shift_slow engine_flat_shift_fast:flat_shift_fast engine_reset_x:reset_x \
     engine_clock:flat_clock engine_idle_power_pct:idle_power engine_slvt_pct:slvt \
-    engine_withdrawn:withdrawn engine_scan_shift:scan_shift
+    engine_withdrawn:withdrawn engine_scan_shift:scan_shift engine_placed_final:placed_final
 
 .PHONY: engine-own-checks
 engine-own-checks:
@@ -293,7 +315,7 @@ engine-own-checks:
 engine-layout: $(ENGINE)/final.gds $(ENGINE)/engine.png
 
 signoff-engine: engine-layout
-	signoff run signoff/engine.toml -j 14 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
+	signoff run $(ENGINE_CONFIG) -j 14 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
 	tail -n 3 $(ENGINE)/signoff.log
 	$(MAKE) engine-own-checks
 
