@@ -127,6 +127,12 @@ $(NO_SLOT_CHECKS_DIR)/slvt.pass: $(NO_SLOT)/final.def scripts/engine_slvt_share.
 	python3 scripts/engine_slvt_share.py $(NO_SLOT)/final.v 25
 	touch $@
 
+$(NO_SLOT_CHECKS_DIR)/bumps.pass: $(ENGINE)/1_floorplan.odb scripts/engine_bumps.py signoff/engine_no_slot.toml
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/engine_bumps.py --check $(ENGINE)/1_floorplan.def signoff/engine_no_slot.toml
+	touch $@
+
 $(NO_SLOT_CHECKS_DIR)/placed_final.pass: $(NO_SLOT)/final.def scripts/engine_check_placed.tcl scripts/check_paths.tcl \
     $(ENGINE_FLOW_FILES)
 	@mkdir -p $(@D)

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Bump feed points for the engine's drop analysis. Usage: engine_bumps.py DEF CONFIG"""
+"""Bump feed points for the engine's drop analysis.
+
+Usage: engine_bumps.py [--check] DEF CONFIG...
+
+Writes the list under its marker in every configuration named, or with
+--check fails unless each already holds exactly that list.
+"""
 
 import re
 import sys
@@ -66,9 +72,12 @@ def points(straps, x, y):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    check = arguments[:1] == ["--check"]
+    arguments = arguments[check:]
+    if len(arguments) < 2:
         sys.exit(__doc__)
-    width, height, straps = read_def(sys.argv[1])
+    width, height, straps = read_def(arguments[0])
     sources = {"VDD": [], "VSS": []}
     pads = {"VDD": 0, "VSS": 0}
     for net, x, y in bumps(width, height):
@@ -83,12 +92,25 @@ def main():
         lines.append(f"{net} = [")
         lines += [f'    ["{LAYER}", {x:.3f}, {y:.3f}],' for x, y in found]
         lines.append("]")
-    config = Path(sys.argv[2])
-    text = config.read_text()
-    head = text[:text.index(MARKER)] if MARKER in text else text.rstrip("\n") + "\n\n"
-    config.write_text(head + "\n".join(lines) + "\n")
+    body = "\n".join(lines) + "\n"
     print(f"engine_bumps: die {width:.2f} x {height:.2f} um, "
           + ", ".join(f"{net} {pads[net]} bumps and {len(found)} points" for net, found in sources.items()))
+
+    stale = []
+    for name in arguments[1:]:
+        config = Path(name)
+        text = config.read_text()
+        if check:
+            if MARKER not in text or text[text.index(MARKER):] != body:
+                stale.append(name)
+            continue
+        head = text[:text.index(MARKER)] if MARKER in text else text.rstrip("\n") + "\n\n"
+        config.write_text(head + body)
+        print(f"engine_bumps: wrote {name}")
+    if stale:
+        sys.exit(f"engine_bumps: the bump list of {', '.join(stale)} differs from the floorplan's; run make engine-bumps")
+    if check:
+        print(f"engine_bumps: {', '.join(arguments[1:])} hold the floorplan's list")
 
 
 if __name__ == "__main__":

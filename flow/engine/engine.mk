@@ -93,8 +93,12 @@ $(ENGINE)/2_place.odb: $(ENGINE)/place.inputs
 # This rewrites the end of signoff/engine.toml, which is then committed.
 
 .PHONY: engine-bumps
+# The ECO keeps the 1.0 top's floorplan, so both configurations of the 1.0
+# top take its bumps; a grade's top takes its own floorplan's
+ENGINE_BUMP_CONFIGS := $(if $(GRADE),$(ENGINE_CONFIG),signoff/engine.toml signoff/engine_no_slot.toml)
+
 engine-bumps: $(ENGINE)/1_floorplan.odb
-	python3 scripts/engine_bumps.py $(ENGINE)/1_floorplan.def signoff/engine.toml
+	python3 scripts/engine_bumps.py $(ENGINE)/1_floorplan.def $(ENGINE_BUMP_CONFIGS)
 
 # Checks of the placed engine
 
@@ -233,6 +237,12 @@ $(ENGINE)/checks/slvt.pass: $(ENGINE)/final.def scripts/engine_slvt_share.py
 	python3 scripts/engine_slvt_share.py $(ENGINE)/final.v 25
 	touch $@
 
+$(ENGINE)/checks/bumps.pass: $(ENGINE)/1_floorplan.odb scripts/engine_bumps.py $(ENGINE_BUMP_CONFIGS)
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/engine_bumps.py --check $(ENGINE)/1_floorplan.def $(ENGINE_BUMP_CONFIGS)
+	touch $@
+
 # The placed-design check again on the final DEF, after clock tree, hold
 # repair, routing and fill
 $(ENGINE)/checks/placed_final.pass: $(ENGINE)/final.def scripts/engine_check_placed.tcl scripts/check_paths.tcl $(ENGINE_FLOW_FILES)
@@ -293,7 +303,8 @@ $(ENGINE)/checks/reset_x.pass: scripts/check_reset_x.py tests/reset_x_tb.sv desi
 ENGINE_CHECKS := engine_flat_timing_slow:flat_timing_slow engine_flat_timing_fast:flat_timing_fast \
     engine_flat_shift_slow:flat_shift_slow engine_flat_shift_fast:flat_shift_fast engine_reset_x:reset_x \
     engine_clock:flat_clock engine_idle_power_pct:idle_power engine_slvt_pct:slvt \
-    engine_withdrawn:withdrawn engine_scan_shift:scan_shift engine_placed_final:placed_final
+    engine_withdrawn:withdrawn engine_scan_shift:scan_shift engine_placed_final:placed_final \
+    engine_bumps:bumps
 
 .PHONY: engine-own-checks
 engine-own-checks:
