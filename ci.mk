@@ -2,13 +2,13 @@
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-engine-function ci-lane-function ci-engine-early ci-no-slot-function
+.PHONY: ci ci-function ci-engine-function ci-lane-function ci-engine-early ci-no-slot-function ci-grade
 
 # The four parts share no files, so they run side by side: the engine's
 # function checks take longest and get the most cores
 ci:
 	$(MAKE) -j 5 --no-print-directory ci-engine-function ci-lane-function ci-lane ci-engine-early \
-	    ci-no-slot-function
+	    ci-no-slot-function ci-grade
 
 ci-function: ci-engine-function ci-lane-function
 
@@ -45,3 +45,13 @@ ci-engine-early: $(ENGINE)/synth.v
 	    --out $(CI)/engine_early > $(CI)/engine_early.log 2>&1 || \
 	    { tail -40 $(CI)/engine_early.log; exit 1; }
 	tail -4 $(CI)/engine_early.log
+
+# The 1.1 GHz grade's two configurations: the lock and the design, which
+# reads release 1.1's sources from the patched copy
+ci-grade: $(NO_SLOT_SRC).done
+	mkdir -p $(CI)
+	for config in lane_1100 engine_1100; do \
+	    signoff run signoff/$$config.toml --only lock,design -j 1 --out $(CI)/$${config}_design \
+	        > $(CI)/$${config}_design.log 2>&1 || { tail -40 $(CI)/$${config}_design.log; exit 1; }; \
+	    tail -2 $(CI)/$${config}_design.log; \
+	done
