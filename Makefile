@@ -311,7 +311,7 @@ $(LANE)/lane.png: $(LANE)/final.def scripts/layout_picture.tcl
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LANE)/picture.log 2>&1
 
 .PHONY: signoff-lane
-signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png $(ENGINE_SOURCE_DONE)
 	signoff run $(LANE_CONFIG) -j 7 > $(LANE)/signoff.log 2>&1 || { tail -n 40 $(LANE)/signoff.log; exit 1; }
 	tail -n 3 $(LANE)/signoff.log
 	$(MAKE) lane-own-checks
