@@ -743,6 +743,58 @@ hierarchy then checks the real crossing paths with their parasitics at the
 slow and fast corners. Hold across the boundary reads a few picoseconds worse
 flat than in the lane alone, so we keep about 6 ps of hold margin in the lane.
 
+The 1.1 GHz grade
+-----------------
+
+Expanders built on faster DDR5 parts need the engine at 1.1 GHz. The grade
+is the same RTL as release 1.1, laid out again at a 909 ps period with the
+1.0 GHz grade's outlines, floorplans, macro and pin places, power grids and
+clock structure, so that it drops into the same chip floorplan. Only the
+period, the Vt choice, sizing and the placement and clock tree settings may
+differ. Everything else in this document holds for both grades.
+
+The port budgets are delays outside the engine, so they stay the same in
+picoseconds and the engine's side shrinks by the 91 ps of the shorter cycle:
+
+==================================  =============  ===============  ===============
+interface                           input and      left inside at   left inside at
+                                    output delay   1.0 GHz          1.1 GHz
+==================================  =============  ===============  ===============
+intake                              400 ps         570 ps           479 ps
+write stream                        450 ps         520 ps           429 ps
+command, completion, freed slot     550 ps         420 ps           329 ps
+APB                                 4.5 ns         5.47 ns          5.47 ns
+==================================  =============  ===============  ===============
+
+The completion port is the tight one, because its 329 ps must hold the
+completion merge's arbitration after ``cpl_ready``. At 1.0 GHz that path had
+26.2 ps to spare, so at 909 ps it would miss by about 65 ps unless it is
+rebuilt or sized up.
+
+The lane pins keep the even split of the cycle: 454.5 ps of input and output
+delay, which leaves each side 909 - 454.5 - 30 = 424.5 ps for clock to output
+and wire.
+
+Inside the lane a register-to-register path has 909 - 30 = 879 ps before the
+capturing flop's setup time (about 24 ps for the scan flops). The classes
+that use most of it:
+
+* The dictionary compare, whose base-plus-delta check ends in two full
+  adders and a wide AND. It arrives at about 824 ps after placement, so it
+  sets the lane's period.
+* The bit packer's running offset, a loop through the offset table's adder,
+  about 20 ps behind the compare.
+* SRAM read data, where the macros' 218 ps clock-to-output leaves about
+  640 ps for the drain sequencer's short select logic, more than it needs.
+
+Vt plan. Flops and clock gates stay LVT, as at 1.0 GHz, and the rest of the
+logic starts RVT. Repair may take LVT and then SLVT only on the failing
+classes above. Every SLVT cell costs leakage, and idle power counts it
+against the 15% limit, which stood at 12.7% in release 1.1 with 1.0% SLVT
+in the lane. We therefore keep SLVT under about 5% of a lane's cells and
+measure idle power at each trial. If a class needs more, it is fixed by
+sizing or placement first.
+
 Verification plan
 -----------------
 
