@@ -375,6 +375,31 @@ The worst setup path of release 1.1 is new: ``cpl_ready`` into the
 ``no_slot_sent`` registers of the completion merge, under the port's budget
 of 0.55 ns. Every other figure in these notes is release 1.0's.
 
+The 1.1 GHz grade
+-----------------
+
+The grade has the 1.0 GHz grade's outlines, pins, macro places, power grid,
+bumps and clock structure, so it drops into the same chip floorplan, and
+its port budgets are the same in picoseconds. Its figures so far come from
+the layouts of runs G1 and G2 (``runs/grade_1100.rst``); it has no sign-off
+run of the top, no hand-off views and no drop or power figures yet.
+
+======================================  ====================  ==========================
+item                                    1.0 GHz grade         1.1 GHz grade
+======================================  ====================  ==========================
+clock period                            1,000 ps              909 ps
+lane pins, input and output delay       500 ps                454.5 ps
+top ports                               as above              as above
+lane setup and hold, routed             +63.0 ps, +5.5 ps     +26.5 ps, +4.6 ps
+top setup and hold, routed              +26.2 ps, +8.3 ps     -44.4 ps, +10.2 ps
+memory power at full rate (per macro)   2.0 mW, 1.2 mW        2.2 mW, 1.32 mW
+static drop, lane and top               0.25%, 1.41%          not run
+======================================  ====================  ==========================
+
+The top's setup miss is on the completion data outputs and on the
+freed-slot valid into its clock gates, so at this stage a chip that takes
+the grade must not count on those ports meeting their 550 ps budgets.
+
 Status of the delivery
 ----------------------
 

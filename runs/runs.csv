@@ -79,3 +79,7 @@ engine_eco12,"top 1.1, ECO trial J: H with gates at the mean of their loads",eco
 engine_eco13,"top 1.1, ECO trial K: J with untouched start wires fixed beyond 0.5 um of new cells",eco,0,0,9.5,0,0,196551,88263,eco_no_slot.rst
 engine_eco14,"top 1.1, ECO trial L: K with the margin at 0.25 um",eco,0,0,9.3,0,0,,,eco_no_slot.rst
 engine_S_finish,"top 1.1, ECO of run S (make signoff), as eco13",finish,0,0,9.5,0,0,196551,88263,eco_no_slot.rst
+lane_G1_place,"lane 1.1 GHz grade, 1.0 settings at 909 ps",place,0,0,13.4,,,11159,,grade_1100.rst
+lane_G1_finish,"lane 1.1 GHz grade, 1.0 settings at 909 ps",finish,0,0,4.6,,,11536,,grade_1100.rst
+engine_G2_place,"top 1.1 GHz grade, 1.0 settings at 909 ps",place,0,0,29.8,,,,,grade_1100.rst
+engine_G2_finish,"top 1.1 GHz grade, 1.0 settings at 909 ps",finish,-44.4,-173.2,10.2,,,196419,,grade_1100.rst
