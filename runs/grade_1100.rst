@@ -104,6 +104,30 @@ The placed lane has 4.6% SLVT, 39.6% LVT and 55.7% RVT cells
 1.0 GHz lane. Idle power was not measured at this trial: the own checks of
 the grade, idle power among them, have not run.
 
+Sign-off of the grade's lane
+----------------------------
+
+``make GRADE=_1100 signoff-lane`` (commit ffab1e9, seven jobs) ran every
+check of ``signoff/lane_1100.toml`` on run G1's lane. 28 checks passed,
+mutants among them (the design's own bench leaves four of 30 drawn mutants
+alive, as in the 1.0 GHz lane), and one failed: ``record``, because
+``runs/signoff.csv`` had no row for the grade yet::
+
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for lane_1100: run once with --record, and commit it
+  figures: ... power_mw=39.351 period_ns=0.909 setup_slack_ns=0.034768 hold_slack_ns=0.004139 ...
+  SIGNOFF FAIL lane_1100 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's own timing gives the lane +34.8 ps of setup and +4.1 ps of hold
+slack at 909 ps, and 39.35 mW of workload power against 36.21 mW for the
+1.0 GHz lane. A second whole run with ``--record`` (14 jobs, the same
+databases) wrote the 20 figures into ``runs/signoff.csv`` and ended::
+
+  SIGNOFF PASS lane_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It ran in the working checkout at commit 4d819f4 and later, not from a clean
+checkout, and the grade's release run has not run.
+
 Checks of the open points of 1.1
 --------------------------------
 

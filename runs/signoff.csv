@@ -61,3 +61,23 @@ lane,setup_slack_ns,0.062988
 lane,synth_cells,25464
 lane,timed_endpoints,36684
 lane,wire_length_um,279828
+lane_1100,bench_alloc_latency_cycles,4
+lane_1100,bench_busy_end_ns,8995
+lane_1100,bench_busy_start_ns,3404
+lane_1100,bench_idle_end_ns,13232
+lane_1100,bench_idle_start_ns,10502
+lane_1100,bench_intake_lines_per_kcycle,1000
+lane_1100,bench_line_to_drain_cycles,291
+lane_1100,bench_raw_intake_lines_per_kcycle,1000
+lane_1100,cell_area_um2,5505.87
+lane_1100,core_area_um2,22236.4
+lane_1100,die_area_um2,22903.3
+lane_1100,excepted_endpoints,0
+lane_1100,exceptions,2
+lane_1100,hold_slack_ns,0.004139
+lane_1100,period_ns,0.909
+lane_1100,power_mw,39.3507
+lane_1100,setup_slack_ns,0.034768
+lane_1100,synth_cells,25443
+lane_1100,timed_endpoints,36684
+lane_1100,wire_length_um,284173
