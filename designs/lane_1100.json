@@ -66,7 +66,9 @@
       "+test=apb_reset +cases=build/no_slot/src/tests/cases",
       "+test=disable +cases=build/no_slot/src/tests/cases",
       "+test=latency +cases=build/no_slot/src/tests/cases",
-      "+test=error_bits +cases=build/no_slot/src/tests/cases"
+      "+test=error_bits +cases=build/no_slot/src/tests/cases",
+      "+test=no_slot_reset +cases=build/no_slot/src/tests/cases",
+      "+test=event_reset +cases=build/no_slot/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -179,10 +179,14 @@ name their run (records in the run folder). The E rows name the runs of the
      - The completion merge raises ``no_slot_sent`` from the port transfer
        itself (``cpl_valid`` and ``cpl_ready``), so a completion dropped
        inside the engine sets nothing.
-     - ``error_bits`` holds ``cpl_ready`` low and releases each lane's "no
-       slot" completion at a chosen edge, and each read shows exactly the
-       bits of the completions released. A held completion dropped by a
-       core reset is not tested.
+     - ``no_slot_reset`` holds lane 2's "no slot" completion behind
+       ``cpl_ready`` low and drops it by a core reset. ``ERROR`` reads 0
+       both when a transfer at the port would already show and a round
+       after the reset, and lane 2's next completion, which is sent, sets
+       bit 26 (seen to fail on a copy that counts the completion when it
+       leaves the lane). ``error_bits`` releases each lane's completion at a
+       chosen edge, and each read shows exactly the bits of the completions
+       released.
    * - E2
      - A "no slot" completion of lane 5 leaves the port in the same ``pclk``
        cycle at the bank as a write of 0x2000_0000 to ``ERROR``. A clear
@@ -217,8 +221,12 @@ name their run (records in the run folder). The E rows name the runs of the
        Resetting the pending bits with the bank's reset, as the toggles
        already are, would keep such events but changes the core's RTL. The
        Interface, "Registers", states when an event is lost.
-     - Not tested: no run resets the core with an event pending in its
-       round. The Interface states when such an event is lost.
+     - ``event_reset`` sends a "no slot" completion at place 2 of a round
+       and resets the core. A reset first sampled low 20 or 5 edges before
+       the round's end leaves ``NO_SLOT`` at 0, and one 4 edges before sets
+       it, and the bit is kept through the reset (seen to fail on a copy
+       whose pending bits survive the core reset, and on one that clears
+       them an edge early)
    * - E5
      - The Interface of release 1.0 gave no latency for error bits, so the
        1.0 release draw's mutant 23, which moves the flip from slot 0 to
