@@ -320,11 +320,13 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png $(ENGINE
 # ECO of the no-slot bits on the 1.0 top's layout. The top's levels check
 # reads the lane's whole run, so the top's sign-off waits for it, but the
 # layouts are built beside it. The 1.0 top's own sign-off stays available
-# as signoff-engine.
+# as signoff-engine; of its own checks, the placed-design check runs here on
+# its final DEF, since the ECO starts from that database.
 .PHONY: signoff
 signoff:
 	$(MAKE) -j 2 signoff-lane no-slot-layout
 	$(MAKE) signoff-no-slot
+	$(MAKE) $(ENGINE)/checks/placed_final.pass
 
 # The 1.1 GHz grade: both levels from release 1.1's RTL in folders of their
 # own, the lane's sign-off beside the top's layout, then the top's sign-off
@@ -336,6 +338,16 @@ layout-1100:
 signoff-1100:
 	$(MAKE) GRADE=_1100 -j 2 signoff-lane engine-layout
 	$(MAKE) GRADE=_1100 signoff-engine
+
+# Worst setup path of each path class of the top, on a stage's database
+# (PATH_STAGE=2_place by default; 3_cts, 4_global_route, final), at the slow
+# corner: make GRADE=_1100 engine-path-classes
+PATH_STAGE ?= 2_place
+.PHONY: engine-path-classes
+engine-path-classes:
+	$(ENGINE_PNR_ENV) FLOW_CORNERS=slow PATH_STAGE=$(PATH_STAGE) \
+	    $(call PNR_SCRIPT,scripts/engine_path_classes.tcl) > $(ENGINE)/reports/path_classes_$(PATH_STAGE).txt 2>&1
+	grep -E "^path class|slack" $(ENGINE)/reports/path_classes_$(PATH_STAGE).txt
 
 # Targets
 

@@ -115,9 +115,12 @@ def output_net(module, instance, pins, pin):
     return module.alias.get(nets[0], nets[0]) if nets else None
 
 
-def next_stage(module, net, end, reach=64):
+def next_stage(module, net, end):
     """The nearest chain stage after net, through buffers and inverters:
-    (kind, instance, pin, pins, inversions), kind being flop, lane or end."""
+    (kind, instance, pin, pins, inversions), kind being flop, lane or end.
+    The search covers the whole buffer tree of a register's output, however
+    large: in the 1.1 GHz top, u_write_merge.read_pointer_q drives more
+    than 64 repeater nets ahead of its scan load."""
     queue, seen = [(net, 0)], {net}
     while queue:
         net, inverted = queue.pop(0)
@@ -130,12 +133,11 @@ def next_stage(module, net, end, reach=64):
             if master == "lane" and pin.startswith("scan_in["):
                 return "lane", instance, pin, pins, inverted
         for master, instance, pin, pins in loads:
-            if master.startswith(PASS_CELLS) and pin == "A" and reach > 0:
+            if master.startswith(PASS_CELLS) and pin == "A":
                 after = output_net(module, instance, pins, "Y")
                 if after and after not in seen:
                     seen.add(after)
                     queue.append((after, inverted + (1 if master.startswith(INVERTING) else 0)))
-        reach -= 1
     return None
 
 
