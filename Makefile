@@ -312,7 +312,7 @@ $(LANE)/lane.png: $(LANE)/final.def scripts/layout_picture.tcl
 
 .PHONY: signoff-lane
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png $(ENGINE_SOURCE_DONE)
-	signoff run $(LANE_CONFIG) -j 7 > $(LANE)/signoff.log 2>&1 || { tail -n 40 $(LANE)/signoff.log; exit 1; }
+	signoff run $(LANE_CONFIG) -j 7 $(SIGNOFF_RECORD) > $(LANE)/signoff.log 2>&1 || { tail -n 40 $(LANE)/signoff.log; exit 1; }
 	tail -n 3 $(LANE)/signoff.log
 	$(MAKE) lane-own-checks
 
@@ -335,9 +335,18 @@ signoff:
 layout-1100:
 	$(MAKE) GRADE=_1100 -j 2 lane-gds engine-layout
 
+# The sign-off runs take SIGNOFF_RECORD=--record where a change has moved the
+# grade's main figures, to write them into runs/signoff.csv for the record
+# check of later runs; the file is then committed.
+SIGNOFF_RECORD :=
+ENGINE_1100 := $(BUILD)/engine_1100
+
 signoff-1100:
 	$(MAKE) GRADE=_1100 -j 2 signoff-lane engine-layout
-	$(MAKE) GRADE=_1100 signoff-engine
+	signoff run signoff/engine_1100.toml -j 14 $(SIGNOFF_RECORD) > $(ENGINE_1100)/signoff.log 2>&1 \
+	    || { tail -n 40 $(ENGINE_1100)/signoff.log; exit 1; }
+	tail -n 3 $(ENGINE_1100)/signoff.log
+	$(MAKE) GRADE=_1100 engine-own-checks
 
 # Worst setup path of each path class of the top, on a stage's database
 # (PATH_STAGE=2_place by default; 3_cts, 4_global_route, final), at the slow

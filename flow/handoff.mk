@@ -3,13 +3,17 @@
 # the top's views come from the ECO database of the no-slot bits; the lane's
 # are those of its own build, which the ECO leaves as it is.
 #
+# A speed grade (GRADE=_1100) takes its own lane, top and constraints and
+# writes into a folder of its own; its top is built from release 1.1's RTL,
+# so it needs no ECO.
+#
 # HANDOFF_LANE and HANDOFF_ENGINE name the finished builds that the views come
 # from. Given as absolute paths, they match none of the build rules, so the
 # views can be made from a kept run without rebuilding it.
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(GRADE)
 HANDOFF_LANE := $(LANE)
-HANDOFF_ENGINE := $(NO_SLOT)
+HANDOFF_ENGINE := $(if $(GRADE),$(ENGINE),$(NO_SLOT))
 HANDOFF_THREADS := 3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -76,7 +80,7 @@ $(HANDOFF)/lib/lane_%.lib: $(HANDOFF_LANE_DONE) scripts/handoff_liberty.py
 # driving cell, as for the lane; the slow session also writes the abstract's
 # layers and supply straps
 
-$(HANDOFF_WORK)/engine_views.sdc: constraints/engine_func.sdc
+$(HANDOFF_WORK)/engine_views.sdc: $(ENGINE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -102,24 +106,24 @@ $(HANDOFF)/lef/engine.lef: $(HANDOFF_WORK)/views/engine_slow.lib scripts/handoff
 
 define handoff_timing
 @mkdir -p $(@D)
-$(call handoff_env,$(1),$(3)) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+$(call handoff_env,$(1),$(3)) HANDOFF_SDC=constraints/$(1)$(GRADE)_$(2).sdc \
     HANDOFF_SLACKS=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).project HANDOFF_ARRIVALS=$@ \
     $(call PNR_SCRIPT,flow/handoff/timing.tcl) > $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).project.log 2>&1
 endef
 
 handoff_stem = $(subst _, ,$(1))
 
-$(HANDOFF_WORK)/sdc/lane_%.arrivals: $(HANDOFF_LANE_DONE) constraints/lane_func.sdc constraints/lane_shift.sdc \
+$(HANDOFF_WORK)/sdc/lane_%.arrivals: $(HANDOFF_LANE_DONE) $(LANE_SDC) $(LANE_SHIFT_SDC) \
     flow/handoff/timing.tcl $(HANDOFF_SESSION_FILES)
 	$(call handoff_timing,lane,$(word 1,$(call handoff_stem,$*)),$(word 2,$(call handoff_stem,$*)))
 
-$(HANDOFF_WORK)/sdc/engine_%.arrivals: $(HANDOFF_ENGINE_DONE) constraints/engine_func.sdc \
-    constraints/engine_shift.sdc flow/handoff/timing.tcl $(HANDOFF_SESSION_FILES)
+$(HANDOFF_WORK)/sdc/engine_%.arrivals: $(HANDOFF_ENGINE_DONE) $(ENGINE_SDC) \
+    $(ENGINE_SHIFT_SDC) flow/handoff/timing.tcl $(HANDOFF_SESSION_FILES)
 	$(call handoff_timing,engine,$(word 1,$(call handoff_stem,$*)),$(word 2,$(call handoff_stem,$*)))
 
 $(HANDOFF)/sdc/%.sdc: $(HANDOFF_WORK)/sdc/%.arrivals scripts/handoff_sdc.py $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
-	python3 scripts/handoff_sdc.py constraints/$(word 1,$(call handoff_stem,$*))_$(word 2,$(call handoff_stem,$*)).sdc \
+	python3 scripts/handoff_sdc.py constraints/$(word 1,$(call handoff_stem,$*))$(GRADE)_$(word 2,$(call handoff_stem,$*)).sdc \
 	    $< $(word 3,$(call handoff_stem,$*)) $@
 
 $(HANDOFF_WORK)/sdc/%.handoff: $(HANDOFF)/sdc/%.sdc flow/handoff/timing.tcl $(HANDOFF_SESSION_FILES)
