@@ -8,10 +8,13 @@ into ``build/lane_1100`` and ``build/engine_1100``; the settings are those
 of the 1.0 GHz grade, read through ``flow/lane_1100`` and
 ``flow/engine_1100``, and the constraints are ``constraints/*_1100_*.sdc``.
 
-These runs (G1 for the lane, G2 for the top) were made in the working
-checkout at commits c3641ba to ffab1e9, eight threads each, on a machine
-with no earlier databases. They are not the clean-checkout run that the
-grade's sign-off asks for.
+Runs G1 (lane) and G2 (top) were made in the working checkout at commits
+c3641ba to ffab1e9, eight threads each, on a machine with no earlier
+databases. Runs G2 again, then G3 to G6, were made on the next machine in
+the working checkout from commit c267962 on, with the same thread counts;
+G2 came out as before, to the picosecond. None of these is the
+clean-checkout run that the grade's sign-off asks for (see
+``runs/make_signoff_T.rst``).
 
 Trial 1: the 1.0 GHz grade's settings at 909 ps
 -----------------------------------------------
@@ -159,18 +162,151 @@ The bump check (``engine_bumps.py --check``) found the lists of
 floorplan gives (VDD and VSS 112 bumps and 1,960 points each), and failed on
 a copy of ``engine_1100.toml`` with one point moved by 10 nm.
 
+Top path classes
+----------------
+
+``make GRADE=_1100 engine-path-classes`` (``scripts/engine_path_classes.tcl``)
+reports the worst setup path of each port class of the top, at the slow
+corner alone, on the placed database (wires estimated, ideal clocks) or, with
+``PATH_STAGE=final``, on the finished one with its own extraction and the
+port budgets counted from the routed tree. Being one corner a session, it
+reads G2's finished top a little better than the flow's finish report does
+(-19.0 against -44.4 ps on the completion outputs); sign-off's own timing is
+the one that counts.
+
+Trial 2 (run G3): the host port fenced at its pins
+--------------------------------------------------
+
+G2's misses had one cause. The timing-driven placer pulled the port
+registers of the completion port, and the clock gate of the freed-slot skid
+buffer, towards the spine's centre, where the logic that feeds them sits
+(``u_completion_merge.port_q[8]`` 303 um east of its pin, the gate 265 um).
+A 550 ps port leaves 329 ps inside the engine, and four to six repeaters of
+wire took most of it. Their other paths run register to register with a
+whole cycle. So the grade gets a fence (``flow/engine_1100/port_region.tcl``):
+30 um deep at the west edge of the core and 8 um beyond the host pins' span,
+holding every register and clock gate that a host input reaches through
+logic alone, every register that drives a host output through logic alone,
+and the clock gates of those registers (194 registers and 25 gates). A first
+version that took the port's registers by name left the command queue's
+``pending_q`` registers out, which capture ``cmd_valid`` directly; they read
++8.3 ps placed, so the fence was taken from the pins' logic cones instead.
+
+==============================  ===========  ===========  ===========  ===========
+class (worst path)              G2 placed    G3 placed    G2 finished  G3 finished
+==============================  ===========  ===========  ===========  ===========
+host port inputs (550 ps)       +28.6 ps     +56.6 ps     -31.7 ps     +5.0 ps
+host port outputs (550 ps)      +47.9 ps     +86.9 ps     -19.0 ps     +75.8 ps
+intake inputs (400 ps)          +105.0 ps    +97.0 ps     +74.2 ps     +44.7 ps
+``in_ready`` (400 ps)           +234.0 ps    +190.4 ps    +245.4 ps    +169.4 ps
+write stream outputs (450 ps)   +39.0 ps     +69.9 ps     -24.9 ps     +45.2 ps
+``wr_ready`` (450 ps)           +52.5 ps     +64.8 ps     +30.8 ps     +61.3 ps
+into the completion merge       +34.9 ps     +106.2 ps    +34.5 ps     +27.0 ps
+into the free router            +38.7 ps     +113.2 ps    +8.3 ps      +18.0 ps
+==============================  ===========  ===========  ===========  ===========
+
+The flow's finish reported +5.3 ps of setup at the slow corner and +3.0 ps
+of hold at the fast one, and sign-off's timing alone (``--only
+slack,electrical``) passed with +6.7 and +9.7 ps. Flat timing failed by
+fractions of a picosecond in both directions::
+
+  flat timing func slow setup: worst slack -0.2 ps at u_command_queue.g_lane[6].pending_q$_SDFF_PP0_/D
+  flat timing func fast hold: worst slack -1.0 ps at scan_out[16], tns -1.0 ps  FAIL
+
+Both are port paths whose budgets count from the tree's mean arrival, which
+flat timing takes over the lanes' own flops as well: 495.3 ps at the slow
+corner against the layout's 489.8 ps, and 314.6 against 310.6 ps at the fast
+one. The setup path carries two hold buffers at the ``cmd_lane[0]`` pin
+(75 ps at the slow corner), and the hold path runs from a fenced register at
+the end of chain 16 to its scan output. The top's SLVT share was 9.7%, and
+idle power was not measured on this trial.
+
+Trial 3 (run G4): the fence without the input registers
+-------------------------------------------------------
+
+To take the hold buffers off the input pins, trial 3 left the registers that
+capture host inputs out of the fence (67 registers and 25 gates), and
+repaired hold with 10 ps in hand. It ran while the own checks of another
+trial rebuilt stages in the same build folder, so its databases are not
+trusted and its figures (-43.0 ps on ``wr_data[222]``, -18.4 ps from
+``free_valid``) are not used. It was not repeated, since trial 4 closed.
+
+Trial 4 (run G5): trial 2 with 10 ps of hold in hand
+----------------------------------------------------
+
+Trial 2's fence, with the top's hold repaired 10 ps ahead rather than 6
+(``flow/engine_1100/setup.tcl``), to cover the 4 ps by which flat timing's
+fast-corner mean trails the layout's. Placement is trial 2's. The repair
+that follows the tree then took a different course, and the finished top
+gained on setup as well::
+
+  final: corner slow  setup 30.4 ps  hold 35.3 ps
+  final: corner fast  setup 163.1 ps  hold 8.1 ps
+
+Sign-off's timing alone gave +32.6 ps and +9.7 ps. Flat timing passed
+(+26.2 ps setup, +4.6 ps hold, both at lane flops), as did idle power
+(12.9%), the SLVT share (9.6%) and the top's clock (insertion 525.1 ps, skew
+65.4 ps). Two own checks failed:
+
+* Scan shift: the chain tracer stopped after ``u_write_merge.read_pointer_q``,
+  whose output drives more than 64 repeater nets ahead of its scan load, the
+  tracer's search limit. The placed-design check traced the same chain. The
+  tracer now searches a register's whole repeater tree, and all 49 chains
+  then shifted through (longest 1,710 flops).
+* The lane's clock: G1's routed lane spread over 48.6 ps at the slow corner
+  (a buffer-pool macro at 219.6 ps, ``u_clock_control.wake_q`` at 268.1 ps),
+  against its 40 ps limit. The 1.0 GHz lane, built with the same 40 ps
+  target, spread over 25.7 ps.
+
+Trial 5 (run G6): the lane's tree built to 25 ps
+------------------------------------------------
+
+The grade's lane gets a 25 ps skew target, the routed spread of the 1.0 GHz
+lane (``flow/lane_1100/setup.tcl``). The lane was rebuilt from its clock
+tree, and the top from its tree on the new lane views (its placement did not
+change).
+
+============================  ===================  ===================
+figure                        G1 lane, G5 top      G6
+============================  ===================  ===================
+lane clock, slow              268.1 ps, 48.6 ps    254.6 ps, 23.3 ps
+lane clock, fast              153.2 ps, 24.0 ps    148.3 ps, 16.8 ps
+lane setup, hold (flow)       +26.5, +4.6 ps       +46.5, +3.1 ps
+lane setup, hold (sign-off)   +34.8, +4.1 ps       +56.2, +3.2 ps
+top setup, hold (flow)        +30.4, +8.1 ps       +30.3, +7.9 ps
+top setup, hold (sign-off)    +32.6, +9.7 ps       +24.3, +9.4 ps
+flat setup, hold              +26.2, +4.6 ps       +28.3, +5.9 ps
+top clock insertion, skew     525.1, 65.4 ps       525.6, 46.8 ps
+top registers after lanes     26.2 ps              23.5 ps
+idle power                    12.9%                12.5%
+top SLVT share                9.6%                 9.5%
+============================  ===================  ===================
+
+Sign-off figures here are from ``--only slack`` runs. Every own check of both
+levels passed on G6 (``make GRADE=_1100 engine-own-checks lane-own-checks``):
+flat timing in both modes at both corners, the clocks, idle power (14.27 mW
+idle against 110.31 mW busy in standard cells), SLVT, the withdrawn shape,
+scan shift through all 49 chains, the four-state reset run, the
+placed-design check on both final DEFs, and the bump list. Finished top path
+classes on G6: host inputs +30.1 ps (``cmd_tag[0]`` into the command skid
+buffer), host outputs +77.6 ps (``port_q[8]`` to ``cpl_data[8]``), intake
++47.9 ps, write stream +41.7 ps, ``wr_ready`` +39.0 ps.
+
 What failed or went unchecked
 -----------------------------
 
-* The routed top misses setup by 44.4 ps (TNS -173.2 ps) on the completion
-  and freed-slot ports. No fix was tried, so this is not yet a target that
-  three attempts have missed.
+* Trial 3's databases were overwritten while it ran, and it was not run
+  again.
+* Idle power was not measured on G2 and G3, only from G5 on.
+* The lane's path classes were read at placement in G1 only; G6 changed the
+  lane's tree, not its placement.
+* Two builds in one folder at the same time also raced on the kit copy's
+  stamp and left it half written; the builds here were rerun one at a time
+  after that, and the Makefile does not guard against it.
 
-* The first sign-off of lane_1100 started before make had written the
-  patched copy of the sources, and failed design, bench and power on the
-  missing files. The lane's sign-off target now waits for the copy.
-* The top's sign-off at 909 ps, the release runs and every own check of
-  the grade have not run.
-* No trial beyond the 1.0 settings was needed at placement or after the
-  lane's routing, so the Vt plan of the Specification has not been tested
-  against a failing class.
+* The first sign-off of lane_1100 (run G1) started before make had written
+  the patched copy of the sources, and failed design, bench and power on
+  the missing files. The lane's sign-off target now waits for the copy.
+* The Vt plan of the Specification was not tried against a failing class:
+  the classes that failed were port paths, closed by placement, and the
+  flow's own Vt choice left the top at 9.5% SLVT.
