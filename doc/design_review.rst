@@ -6,7 +6,8 @@ with the fix that the specification now carries and the run or check that
 covers it. Rows R1 to R11 came from the review before design work, rows D1
 to D5 from a later reading of the plan, and D6 from a failing bench run. Rows
 E1 to E7 come from the review of release 1.1's change, the ``NO_SLOT`` bits
-of ``ERROR``, against its RTL. Runs are those of the top-level testbench
+of ``ERROR``, against its RTL, and rows G1 to G6 from the layouts of the 1.1
+GHz grade. Runs are those of the top-level testbench
 (Specification, "Verification plan"). "Passes" marks a run that passed on the
 RTL at commit 4a1b798 (every bench run passed there), and the layout checks
 name their run (records in the run folder). The E rows name the runs of the
@@ -250,12 +251,11 @@ name their run (records in the run folder). The E rows name the runs of the
        just ahead of the 1.0 flop beside the lowest bit, so no chain
        gains an end and every chain stays at 2,000 flops or fewer.
      - the scan shift script on the ECO's netlist (all 49 chains shift
-       through, the longest of 1,721 flops, run S); the placed-design check
-       reads the 1.0 placement, not the ECO's. Run by hand on the routed
-       DEFs, it reports the same eight misses for the signed-off 1.0 top and
-       for the ECO (chains 0, 1, 8, 12, 21 and 27 not traced to their scan
-       outputs): it was written for the placed DEF, and those misses were
-       not traced further
+       through, the longest of 1,721 flops, run S); the placed-design check,
+       which now follows repeaters by their Liberty function and clocks
+       through the tree and its gates, on the final DEFs of the 1.0 top
+       and of the ECO (every chain traced, seen to fail on a DEF with one
+       SI pin cut), run by ``make signoff``
    * - E7
      - The functional-mode false paths to SI pins rest on the top's
        equivalence with ``scan_en`` held at 0, which run O proved for the
@@ -266,6 +266,55 @@ name their run (records in the run folder). The E rows name the runs of the
        netlist against the 1.1 RTL, and the exceptions rely on it as they
        did in 1.0 (Specification, "Scan").
      - the equivalence checks of the ECO's sign-off
+   * - G1
+     - At 909 ps the command, completion and freed-slot port keeps 329 ps
+       inside the engine. The placer put ``u_completion_merge.port_q`` 303
+       um from the ``cpl_data`` pins and the freed-slot skid buffer's clock
+       gate 265 um from ``free_valid``, and the routed top missed by 44.4
+       ps (run G2).
+     - high
+     - The grade fences every register and clock gate at the host port
+       (the pins' logic cones) at the core's west edge beside the pins.
+     - sign-off's slack and the flat timing check on the grade's top
+       (``runs/grade_1100.rst``, trials 2 to 5)
+   * - G2
+     - Flat timing counts the port budgets from a mean arrival over the
+       lanes' own flops, 4 ps later at the fast corner than the one that
+       the top's layout sees through the lane's views, so a hold repair to
+       6 ps left ``scan_out[16]`` at -1.0 ps flat (run G3).
+     - medium
+     - The grade's top repairs hold with 10 ps in hand.
+     - the flat timing check at the fast corner in both modes
+   * - G3
+     - The 1.0 GHz lane's 40 ps skew target let the grade's routed lane
+       spread over 48.6 ps, over the lane's 40 ps.
+     - medium
+     - The grade's lane tree is built to 25 ps.
+     - the lane clock check at both corners
+   * - G4
+     - ``event_reset`` read its bit a fixed 36 cycles after the reset,
+       which the forked reads of the same test had passed at 909 ps, so the
+       grade's bench failed on the test rather than on the design.
+     - low
+     - The read waits for the first round's end still ahead.
+     - ``event_reset`` in the sign-off benches of both grades
+   * - G5
+     - The scan shift script's chain tracer gave up after 64 repeater nets,
+       and the grade's ``u_write_merge.read_pointer_q`` drives more ahead
+       of its scan load, so chain 39 read as broken.
+     - medium
+     - The tracer searches a register's whole repeater tree.
+     - the scan shift script on the grade's top (all 49 chains)
+   * - G6
+     - The top's placement reads the lane's slow Liberty view, but its
+       stage is redone only when the floorplan's database or the lane's
+       placed netlist changes, so a lane rebuilt from its tree leaves the
+       top placed on the old view (run G6).
+     - low
+     - None yet: the rule is in the top's make include, whose content the
+       1.0 top's stages also track. A clean build places on the current
+       views.
+     - not covered
 
 Also worked through and found sound: allocation in four cycles, 16-bit
 offsets, write-stream capacity against all-raw demand, macro sizes against

@@ -795,6 +795,32 @@ in the lane. We therefore keep SLVT under about 5% of a lane's cells and
 measure idle power at each trial. If a class needs more, it is fixed by
 sizing or placement first.
 
+In the layout the lane's classes held at 909 ps with the 1.0 GHz settings,
+and the top missed only on the command, completion and freed-slot port
+(run G2, -44.4 ps routed). The placer had pulled the completion port's
+registers and the freed-slot skid buffer's clock gate towards the spine's
+centre, 265 to 303 um from their pins, so their 329 ps went on repeaters.
+Three settings therefore differ from the 1.0 GHz grade:
+
+=============================  ===========================================
+setting                        1.1 GHz grade
+=============================  ===========================================
+host port fence                every register and clock gate that a host
+                               input reaches through logic alone, every
+                               register that drives a host output, and
+                               their clock gates, in a fence 30 um deep at
+                               the core's west edge beside the pins
+top hold margin                10 ps, against 6 ps, because flat timing's
+                               fast-corner mean arrival trails the one
+                               that the top sees through the lane's views
+                               by about 4 ps
+lane clock skew target         25 ps, against 40 ps, which let the grade's
+                               routed lane spread to 48.6 ps
+=============================  ===========================================
+
+The flow's own Vt choice then left 2.1% SLVT in the lane and 9.5% at the
+top, and idle power at 12.5% of full load (run G6, ``runs/grade_1100.rst``).
+
 Verification plan
 -----------------
 

@@ -83,3 +83,8 @@ lane_G1_place,"lane 1.1 GHz grade, 1.0 settings at 909 ps",place,0,0,13.4,,,1115
 lane_G1_finish,"lane 1.1 GHz grade, 1.0 settings at 909 ps",finish,0,0,4.6,,,11536,,grade_1100.rst
 engine_G2_place,"top 1.1 GHz grade, 1.0 settings at 909 ps",place,0,0,29.8,,,,,grade_1100.rst
 engine_G2_finish,"top 1.1 GHz grade, 1.0 settings at 909 ps",finish,-44.4,-173.2,10.2,,,196419,,grade_1100.rst
+engine_G3_place,"top 1.1 GHz grade, host port fenced at its pins",place,0,0,1.4,,,194517,,grade_1100.rst
+engine_G3_finish,"top 1.1 GHz grade, host port fenced at its pins",finish,0,0,3.0,,,,,grade_1100.rst
+engine_G5_finish,"top 1.1 GHz grade, fence and 10 ps hold margin",finish,0,0,8.1,,,197501,,grade_1100.rst
+lane_G6_finish,"lane 1.1 GHz grade, 25 ps skew target",finish,0,0,3.1,,,11543,,grade_1100.rst
+engine_G6_finish,"top 1.1 GHz grade, fence and hold margin on G6's lane",finish,0,0,7.9,,,197476,,grade_1100.rst
