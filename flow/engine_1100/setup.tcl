@@ -18,3 +18,10 @@ proc run_engine_hook {name} {
 # scan_out[16] at -1.0 ps flat and +3.0 ps in the layout). Hold is repaired
 # with that much more in hand.
 set hold_margin 10
+
+# Flat timing reads the write stream's outputs about 29 ps worse than the
+# layout does (a clean build: wr_data[329] from u_write_merge.read_pointer_q
+# at +27.0 ps in the flow's finish and -2.0 ps flat), since it counts their
+# 450 ps from the mean arrival over the lanes' flops as well. Setup is
+# repaired with that much more in hand.
+set setup_margin 45
