@@ -6,7 +6,7 @@ with the fix that the specification now carries and the run or check that
 covers it. Rows R1 to R11 came from the review before design work, rows D1
 to D5 from a later reading of the plan, and D6 from a failing bench run. Rows
 E1 to E7 come from the review of release 1.1's change, the ``NO_SLOT`` bits
-of ``ERROR``, against its RTL, and rows G1 to G6 from the layouts of the 1.1
+of ``ERROR``, against its RTL, and rows G1 to G7 from the layouts of the 1.1
 GHz grade. Runs are those of the top-level testbench
 (Specification, "Verification plan"). "Passes" marks a run that passed on the
 RTL at commit 4a1b798 (every bench run passed there), and the layout checks
@@ -315,6 +315,14 @@ name their run (records in the run folder). The E rows name the runs of the
        1.0 top's stages also track. A clean build places on the current
        views.
      - not covered
+   * - G7
+     - Flat timing counts the write stream's 450 ps from the mean arrival
+       over the lanes' flops too, and read ``wr_data[329]`` from
+       ``u_write_merge.read_pointer_q`` at -2.0 ps where the layout saw
+       +27.0 ps (run T), so a setup repair to 30 ps was not enough.
+     - medium
+     - The grade's top repairs setup with 45 ps in hand.
+     - the flat timing check at the slow corner
 
 Also worked through and found sound: allocation in four cycles, 16-bit
 offsets, write-stream capacity against all-raw demand, macro sizes against

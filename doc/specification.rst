@@ -800,7 +800,7 @@ and the top missed only on the command, completion and freed-slot port
 (run G2, -44.4 ps routed). The placer had pulled the completion port's
 registers and the freed-slot skid buffer's clock gate towards the spine's
 centre, 265 to 303 um from their pins, so their 329 ps went on repeaters.
-Three settings therefore differ from the 1.0 GHz grade:
+Four settings therefore differ from the 1.0 GHz grade:
 
 =============================  ===========================================
 setting                        1.1 GHz grade
@@ -814,12 +814,15 @@ top hold margin                10 ps, against 6 ps, because flat timing's
                                fast-corner mean arrival trails the one
                                that the top sees through the lane's views
                                by about 4 ps
+top setup margin               45 ps, against 30 ps, because flat timing
+                               read the write stream's outputs 29 ps worse
+                               than the layout
 lane clock skew target         25 ps, against 40 ps, which let the grade's
                                routed lane spread to 48.6 ps
 =============================  ===========================================
 
-The flow's own Vt choice then left 2.1% SLVT in the lane and 9.5% at the
-top, and idle power at 12.5% of full load (run G6, ``runs/grade_1100.rst``).
+The flow's own Vt choice then left 2.1% SLVT in the lane and 10.9% at the
+top, and idle power at 12.5% of full load (run U, ``runs/grade_1100.rst``).
 
 Verification plan
 -----------------

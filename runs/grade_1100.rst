@@ -292,6 +292,42 @@ classes on G6: host inputs +30.1 ps (``cmd_tag[0]`` into the command skid
 buffer), host outputs +77.6 ps (``port_q[8]`` to ``cpl_data[8]``), intake
 +47.9 ps, write stream +41.7 ps, ``wr_ready`` +39.0 ps.
 
+Trial 6 (run G7): 45 ps of setup in hand
+----------------------------------------
+
+The first clean build of the grade (run T, ``runs/make_signoff_T.rst``)
+placed the top on G6's lane views, which G6 itself had not done (its
+placement stage kept G5's, see below), and came out a little different: the
+finish read +27.0 ps and +11.0 ps, sign-off +32.5 ps and +8.2 ps and SIGNOFF
+PASS, but flat timing missed at the slow corner::
+
+  flat timing func slow setup: worst slack -2.0 ps at wr_data[329], tns -6.9 ps  FAIL
+
+The path runs from ``u_write_merge.read_pointer_q``, which selects between
+the two entries of the write merge's output queue for every bit of the
+write stream, through seven repeaters of its select tree, the bit's mux and
+a long wire to the south-edge pin. Flat timing counts the port's 450 ps from
+the mean arrival over the lanes' flops as well and read the path 29 ps worse
+than the layout. The top's setup repair therefore keeps 45 ps in hand
+rather than 30 (``flow/engine_1100/setup.tcl``). Rebuilt from placement on
+G6's lane::
+
+  final: corner slow  setup 28.9 ps  hold 35.5 ps
+  final: corner fast  setup 160.3 ps  hold 11.4 ps
+  flat timing func slow setup: worst slack 21.9 ps at wr_data[505], tns 0.0 ps  pass
+  flat timing func fast hold: worst slack 5.9 ps at u_lane4/u_line_buffer.entry[3][255]$_DFFE_PP_/SI, tns 0.0 ps  pass
+
+The other own checks passed on it as well: the top's clock (insertion
+525.9 ps, skew 45.5 ps, lane pins 263.2 ps and 12.6 ps apart, top registers
+24.9 ps after the lanes' mean), idle power 12.5% (14.24 mW idle against
+113.90 mW busy in standard cells), SLVT 10.9% (10,451 of 95,623 cells, up
+from 9.5% with the wider repair), scan shift through all 49 chains and the
+placed-design check. The second clean build (run U) rebuilt this layout to
+the same DEF, byte for byte, and signed it off: SIGNOFF PASS with +32.8 ps
+of setup and +10.9 ps of hold (``runs/make_signoff_T.rst``). Its pictures
+are ``runs/lane_1100_layout_U.png`` and ``runs/engine_1100_layout_U.png``,
+where the fence shows as a grey box at the west end of the spine.
+
 What failed or went unchecked
 -----------------------------
 
@@ -300,6 +336,12 @@ What failed or went unchecked
 * Idle power was not measured on G2 and G3, only from G5 on.
 * The lane's path classes were read at placement in G1 only; G6 changed the
   lane's tree, not its placement.
+* G6's top was placed on G1's lane views: the top's placement stage is
+  redone when the floorplan's database or the lane's placed netlist
+  changes, not when the lane's timing views do, and a lane rebuilt from its
+  tree changes only the views (review row G6). G6's top figures are
+  therefore those of a placement on the older views; the clean builds
+  place on the current ones.
 * Two builds in one folder at the same time also raced on the kit copy's
   stamp and left it half written; the builds here were rerun one at a time
   after that, and the Makefile does not guard against it.

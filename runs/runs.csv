@@ -88,3 +88,6 @@ engine_G3_finish,"top 1.1 GHz grade, host port fenced at its pins",finish,0,0,3.
 engine_G5_finish,"top 1.1 GHz grade, fence and 10 ps hold margin",finish,0,0,8.1,,,197501,,grade_1100.rst
 lane_G6_finish,"lane 1.1 GHz grade, 25 ps skew target",finish,0,0,3.1,,,11543,,grade_1100.rst
 engine_G6_finish,"top 1.1 GHz grade, fence and hold margin on G6's lane",finish,0,0,7.9,,,197476,,grade_1100.rst
+engine_G7_finish,"top 1.1 GHz grade, G6 with 45 ps setup margin, placed on G6's lane views",finish,0,0,11.4,,,197377,,grade_1100.rst
+engine_U_finish,"top 1.1 GHz grade, run U (make signoff-1100), as G7",finish,0,0,11.4,,,197377,,make_signoff_T.rst
+lane_U_finish,"lane 1.1 GHz grade, run U (make signoff-1100), as G6",finish,0,0,3.1,,,11543,,make_signoff_T.rst

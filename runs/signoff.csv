@@ -20,6 +20,27 @@ engine,setup_slack_ns,0.052024
 engine,synth_cells,39887
 engine,timed_endpoints,68311
 engine,wire_length_um,2.60403e+06
+engine_1100,bench_alloc_latency_cycles,4
+engine_1100,bench_busy_end_ns,8995
+engine_1100,bench_busy_start_ns,3404
+engine_1100,bench_idle_end_ns,13232
+engine_1100,bench_idle_start_ns,10502
+engine_1100,bench_intake_lines_per_kcycle,1000
+engine_1100,bench_line_to_drain_cycles,291
+engine_1100,bench_raw_intake_lines_per_kcycle,1000
+engine_1100,cell_area_um2,13945.4
+engine_1100,core_area_um2,85969.5
+engine_1100,die_area_um2,290761
+engine_1100,excepted_endpoints,20085
+engine_1100,exceptions,19
+engine_1100,hold_slack_ns,0.010876
+engine_1100,max_delays_ns,10.909
+engine_1100,period_ns,0.909
+engine_1100,power_mw,341.524
+engine_1100,setup_slack_ns,0.032761
+engine_1100,synth_cells,40248
+engine_1100,timed_endpoints,68505
+engine_1100,wire_length_um,2.65078e+06
 engine_no_slot,bench_alloc_latency_cycles,4
 engine_no_slot,bench_busy_end_ns,9692
 engine_no_slot,bench_busy_start_ns,3548
@@ -69,15 +90,15 @@ lane_1100,bench_idle_start_ns,10502
 lane_1100,bench_intake_lines_per_kcycle,1000
 lane_1100,bench_line_to_drain_cycles,291
 lane_1100,bench_raw_intake_lines_per_kcycle,1000
-lane_1100,cell_area_um2,5505.87
+lane_1100,cell_area_um2,5512.63
 lane_1100,core_area_um2,22236.4
 lane_1100,die_area_um2,22903.3
 lane_1100,excepted_endpoints,0
 lane_1100,exceptions,2
-lane_1100,hold_slack_ns,0.004139
+lane_1100,hold_slack_ns,0.003176
 lane_1100,period_ns,0.909
-lane_1100,power_mw,39.3507
-lane_1100,setup_slack_ns,0.034768
+lane_1100,power_mw,39.5569
+lane_1100,setup_slack_ns,0.056219
 lane_1100,synth_cells,25443
 lane_1100,timed_endpoints,36684
-lane_1100,wire_length_um,284173
+lane_1100,wire_length_um,285482
