@@ -328,6 +328,27 @@ of setup and +10.9 ps of hold (``runs/make_signoff_T.rst``). Its pictures
 are ``runs/lane_1100_layout_U.png`` and ``runs/engine_1100_layout_U.png``,
 where the fence shows as a grey box at the west end of the spine.
 
+Drop and power against the 1.0 GHz grade
+----------------------------------------
+
+From run U's sign-offs and own checks, against run S for the 1.0 GHz grade:
+
+================================  ===================  ===================
+figure                            1.0 GHz (run S)      1.1 GHz (run U)
+================================  ===================  ===================
+lane workload power               36.21 mW             39.56 mW
+top workload power                311.7 mW             341.5 mW
+idle share of full load           12.7%                12.5%
+lane static drop, VDD and VSS     0.25%                0.26%, 0.27%
+top static drop, VDD and VSS      1.41%, 1.25%         1.54%, 1.36%
+SLVT share, lane and top          1.0%, 6.1%           2.1%, 10.9%
+================================  ===================  ===================
+
+Power rises by about 9.5% at both levels, close to the 10% of the faster
+clock, and the top's drop by about a tenth, inside its 2% limit. The idle
+share moved by 0.2 points, although the top has 4.8 points more SLVT; the
+split of idle power into leakage and switching was not read.
+
 What failed or went unchecked
 -----------------------------
 
