@@ -50,9 +50,41 @@ grade's top sign-off, 14 jobs          SIGNOFF PASS engine_1100: 28 passed; not
                                        applicable: lock, frozen, antenna, rebuilt,
                                        faults, record (37 minutes, drc the longest
                                        at 2,196 s)
-grade's top own checks                 see below
-``make signoff``                       see below
+grade's top own checks                 failed: none (flat +21.9 ps and +5.9 ps)
+1.0 lane's sign-off, 7 jobs            SIGNOFF PASS lane: 28 passed; not
+                                       applicable: lock, frozen, antenna, rebuilt,
+                                       levels, faults (18 minutes)
+1.0 lane's own checks                  failed: none
+ECO's sign-off, 14 jobs                SIGNOFF PASS engine_no_slot: 30 passed; not
+                                       applicable: lock, antenna, rebuilt, faults
+                                       (36 minutes)
+ECO's own checks                       failed: none
+placed-design check, 1.0 top's DEF     up to date from the same clone's run at
+                                       c267962 on the same DEF and script, so make
+                                       did not run it again: every chain traced
+                                       (chains of 438 to 1,708 flops)
 =====================================  ============================================
+
+``make signoff`` redid no layout stage: the 1.0 lane, the 1.0 top and the ECO
+kept the databases built at c267962, and the sign-offs and own checks ran on
+them. The figures equal run S's:
+
+=====================================  ====================  ====================
+figure                                 run S                 run U
+=====================================  ====================  ====================
+lane setup, hold                       +63.0 ps, +5.5 ps     +63.0 ps, +5.5 ps
+lane power, drop                       36.21 mW, 0.25%       36.21 mW, 0.24%
+top setup, hold (ECO)                  +26.2 ps, +8.3 ps     +26.2 ps, +8.3 ps
+top flat setup, hold                   +12.8 ps, +5.9 ps     +12.8 ps, +5.9 ps
+top power, drop VDD and VSS            311.7 mW, 1.41%,      311.65 mW, 1.41%,
+                                       1.25%                 1.25%
+idle share                             12.7%                 12.7%
+clock insertion, skew                  502.0 ps, 50.1 ps     502.0 ps, 50.1 ps
+ECO: added, removed, moved, resized    215, 36, 0, 0         215, 36, 0, 0
+ECO: nets rerouted                     571                   571
+longest scan chain                     1,721                 1,721
+mutants, own bench alone (top)         25 of 30              25 of 30
+=====================================  ====================  ====================
 
 Figures of the grade from run U's sign-offs:
 
@@ -85,5 +117,7 @@ What was not checked
 --------------------
 
 * The lock check, in both runs, for the reason above.
+* The 1.0 lane's drop reads 0.24% and 0.25% (VDD and VSS) in run U; run S's
+  README figure is 0.25%.
 * Run T's top was not signed off again after its own check failed; run U
   replaced it.

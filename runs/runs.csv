@@ -91,3 +91,4 @@ engine_G6_finish,"top 1.1 GHz grade, fence and hold margin on G6's lane",finish,
 engine_G7_finish,"top 1.1 GHz grade, G6 with 45 ps setup margin, placed on G6's lane views",finish,0,0,11.4,,,197377,,grade_1100.rst
 engine_U_finish,"top 1.1 GHz grade, run U (make signoff-1100), as G7",finish,0,0,11.4,,,197377,,make_signoff_T.rst
 lane_U_finish,"lane 1.1 GHz grade, run U (make signoff-1100), as G6",finish,0,0,3.1,,,11543,,make_signoff_T.rst
+engine_U_no_slot_finish,"top 1.1, ECO of run U (make signoff), as run S",finish,0,0,9.5,0,0,196551,,make_signoff_T.rst
