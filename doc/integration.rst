@@ -814,6 +814,9 @@ S, commit 0085b58, with the top's sign-off run again in the same clone at
 959b0af after a stale row of the open items went) gave SIGNOFF PASS for the
 lane and for the ECO's top. A release counts mutants with the design's own
 bench alone, which catches 25 of 30 in release 1.1 against a bar of 26, so
-the top's release run fails that check; it changes nothing in the views. The README gives each target
+the top's release run fails that check; it changes nothing in the views. Release 1.2 repeats that ``make signoff`` from a clean
+checkout of commit 37eaa67 (run U) with the same layouts and figures, and
+signs off both levels of the 1.1 GHz grade from the same checkout with
+``make signoff-1100``. The README gives each target
 against its measured figure and the run behind it, and the open items are
 listed with the sign-off configurations.
