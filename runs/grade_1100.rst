@@ -34,7 +34,8 @@ bit packer offset loop             ``u_offset_table.page_bits[12]`` to          
                                    ``u_bit_packer.tail_words[1]``
 SRAM read data                     ``u_buffer_pool.g_buffer[3].u_low.u_macro`` to   +251.8 ps
                                    ``u_drain_sequencer.line_words[175]``
-input ports (454.5 ps budget)      ``line_valid`` to ``u_line_buffer.line_valid_q``  +155.4 ps
+input ports (454.5 ps budget)      ``line_valid`` to                                +155.4 ps
+                                   ``u_line_buffer.line_valid_q``
 output ports (454.5 ps budget)     ``u_bit_packer.lower_write_data[41]`` to          +154.1 ps
                                    ``scan_out[2]``
 =================================  ===============================================  ===========
