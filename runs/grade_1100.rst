@@ -84,7 +84,8 @@ startpoint                                        endpoint                      
 ``u_completion_merge.port_q[8]``                  ``cpl_data[8]`` (output, 550    -44.4 ps
                                                   ps budget)
 ``u_completion_merge.port_q[9]``                  ``cpl_data[9]``                 -35.4 ps
-``free_valid`` (input, 550 ps budget)             ``clockgate$_713`` (gate check) -29.7 ps
+``free_valid`` (input, 550 ps budget)             ``clockgate$_713`` (gate        -29.7 ps
+                                                  check)
 ``free_valid``                                    ``clockgate$_687``              -20.8 ps
 ``u_completion_merge.port_q[37]``                 ``cpl_data[37]``                -10.0 ps
 ================================================  ==============================  ========
@@ -95,9 +96,8 @@ the engine, which leaves 329 ps inside. The completion port registers drive
 ``cpl_data`` straight to the pins, so the miss is clock-to-output, wire from
 the register to the west edge and the output buffer. ``free_valid`` is a
 clock gate's enable, which must arrive before the gate's clock edge and so
-has less than the full cycle. Neither was fixed here: a trial needs the
-port registers placed at the pins and the enable retimed or its gate moved,
-and none was run (see below). The APB-to-core counter reads, the top's
+has less than the full cycle. Neither was fixed in trial 1; trial 2 below
+places the port registers and the gate at the pins. The APB-to-core counter reads, the top's
 longest register paths, keep +290.4 ps.
 
 Vt and idle power
