@@ -113,6 +113,37 @@ figures into the clone's ``runs/signoff.csv`` in place of comparing them;
 those rows were then committed. The lock check does not apply in a clone
 outside the project's folder, since the locked copies are not beside it.
 
+Release runs
+------------
+
+The release runs ran in the project's checkout, where the lock check
+applies, one at a time with nothing else of weight beside them. The working
+checkout's build held run U's layouts: copies of the 1.0 lane, 1.0 top and
+ECO folders, and grade builds of its own whose final DEFs equal run U's byte
+for byte. Each run had its own ``--out``.
+
+=====================  ==========================================================
+configuration          verdict
+=====================  ==========================================================
+``engine_no_slot``     SIGNOFF FAIL: 30 passed; failed: mutants (25 of 30 caught
+                       by the design's own bench, against 85%; survivors 3, 15,
+                       18, 21 and 27); 40 minutes
+``lane_1100``          SIGNOFF PASS: 29 passed, lock, mutants and record among
+                       them; 13 minutes
+``engine_1100``        first run: SIGNOFF FAIL: 27 passed; failed: mutants (25
+                       of 30, the same five survivors), levels and record; 58
+                       minutes. Run again, see below
+=====================  ==========================================================
+
+The first release run of ``engine_1100`` read the lane's whole run from
+run U's clone, which had judged that clone's lane GDS. The working
+checkout's lane GDS, merged there from an equal DEF, is a different file, so
+the levels check found no run of the lane's own on it, and the power check
+then left the eight lanes out: 25.07 mW against the recorded 341.52 mW,
+which failed record. The lane's own release run had judged the working
+checkout's GDS, so the top's release run was started again with that run as
+the lane's report.
+
 What was not checked
 --------------------
 
