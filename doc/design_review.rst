@@ -311,9 +311,10 @@ name their run (records in the run folder). The E rows name the runs of the
        placed netlist changes, so a lane rebuilt from its tree leaves the
        top placed on the old view (run G6).
      - low
-     - None yet: the rule is in the top's make include, whose content the
-       1.0 top's stages also track. A clean build places on the current
-       views.
+     - The placement stage's stamp now holds the lane's slow view as
+       well. The rule is in the top's make include, whose content the 1.0
+       top's stages also track, so every top stage was rebuilt from an
+       empty build folder to show the 1.0 layouts unchanged (run V).
      - not covered
    * - G7
      - Flat timing counts the write stream's 450 ps from the mean arrival

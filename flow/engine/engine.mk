@@ -79,8 +79,8 @@ $(ENGINE)/1_floorplan.odb: $(ENGINE)/floorplan.inputs
 
 # Placement, with the scan chains through the lanes
 
-$(ENGINE)/place.inputs: $(ENGINE)/1_floorplan.odb $(LANE)/2_place.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/1_floorplan.odb $(LANE)/2_place.v flow/engine/place.tcl \
+$(ENGINE)/place.inputs: $(ENGINE)/1_floorplan.odb $(LANE)/2_place.odb $(LANE_VIEWS)/lane.lef FORCE
+	@$(STAMP) $@ $(ENGINE)/1_floorplan.odb $(LANE)/2_place.v $(LANE_VIEWS)/lane_slow.lib flow/engine/place.tcl \
 	    flow/engine/scan.tcl flow/scan.tcl $(ENGINE_FLOW)
 
 $(ENGINE)/2_place.odb: $(ENGINE)/place.inputs
