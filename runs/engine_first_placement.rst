@@ -16,13 +16,13 @@ the routed lane's views exist.
 Synthesis
 ~~~~~~~~~
 
-=============================  ==========  ========  =========  ===========
-netlist                        cells       flops     area       clock
-                                                      (no lanes)
-=============================  ==========  ========  =========  ===========
-lanes as black boxes           56,693      18,423    8,843 um2  met, 1 ps
-lanes by a stand-in Liberty    39,713      18,423    7,679 um2  missed 122 ps
-=============================  ==========  ========  =========  ===========
+=============================  ==========  ========  ==========  ===========
+netlist                        cells       flops     area        clock
+                                                     (no lanes)
+=============================  ==========  ========  ==========  ===========
+lanes as black boxes           56,693      18,423    8,843 um2   met, 1 ps
+lanes by a stand-in Liberty    39,713      18,423    7,679 um2   missed 122 ps
+=============================  ==========  ========  ==========  ===========
 
 With a stand-in lane Liberty of the planned size read as a cell, synthesis
 timed the lanes' scan outputs straight to the ``scan_out`` ports, the only
@@ -75,16 +75,16 @@ timing-driven placement grew the cell area by 22%. The spine's cells gathered
 between x = 200 and 650 um, so the stations of columns 0 and 3 sit about
 100 um from the middle of their lanes' pin edges. Timing still met, with these paths the closest:
 
-=========================================================  ==========================  =======
-path                                                       logic                       slack
-=========================================================  ==========================  =======
-``u_event_counters.event_q[12]`` to ``count_q[415]``       32-bit event counter        40.7 ps
-``u_event_counters.count_q[0]`` to ``count_q[31]``         counter carry               41.3 ps
-``wr_ready`` to ``u_write_merge.g_count[3].count_q[2]``    port ready into last-line   43.0 ps
-                                                           counts
-``cmd_lane[2]`` to ``u_command_queue.g_lane[1].pending_q`` command port decode         49.6 ps
-``u_completion_merge.port_q[48]`` to ``cpl_data[48]``      completion port             51.4 ps
-=========================================================  ==========================  =======
+==========================================================  ==========================  =======
+path                                                        logic                       slack
+==========================================================  ==========================  =======
+``u_event_counters.event_q[12]`` to ``count_q[415]``        32-bit event counter        40.7 ps
+``u_event_counters.count_q[0]`` to ``count_q[31]``          counter carry               41.3 ps
+``wr_ready`` to ``u_write_merge.g_count[3].count_q[2]``     port ready into last-line   43.0 ps
+                                                            counts
+``cmd_lane[2]`` to ``u_command_queue.g_lane[1].pending_q``  command port decode         49.6 ps
+``u_completion_merge.port_q[48]`` to ``cpl_data[48]``       completion port             51.4 ps
+==========================================================  ==========================  =======
 
 An earlier netlist, from the RTL before ``ccd5743`` and placed against a
 stand-in lane view, missed by 23 ps from ``wr_ready`` through a 512-bit

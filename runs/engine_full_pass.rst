@@ -85,21 +85,21 @@ them nets into or over the lanes, as cures of crosstalk that no limit of the
 engine asks for. That would have taken the top to about 139,000 cells. Run e
 turned those cures off (``tools/engine_hooks``) and kept the rest.
 
-==========================================  ===========  ===========  ===========
-figure                                      run c        run d        run e
-==========================================  ===========  ===========  ===========
-die (um)                                    817.6x335.3  817.6x365.0  817.6x365.0
-spine                                       80.46 um     110.16 um    110.16 um
-cells after placement (with taps, lanes)    94,166       94,166       95,243
-utilization after placement                 77%          71%          71%
-clock tree: setup, slow / fast              +45.5/+191.6 +8.7/+170.6  +36.3/+181.4
-clock tree: hold, slow / fast               +13.7/+6.0   +19.4/+6.0   +20.3/+6.0
-global route: edges over adjusted capacity  166,848      25,158       22,017
-global route, before repair: setup slow     -367.9 ps    -89.3 ps     -142.1 ps
-global route, after repair: setup slow      -402.7 ps    +40.6 ps     +7.2 ps
-global route, after repair: hold fast       \-           +6.6 ps      +7.3 ps
-buffers added by repair at global route     45,868       37,294       97
-==========================================  ===========  ===========  ===========
+==========================================  ============  ============  ===========
+figure                                      run c         run d         run e
+==========================================  ============  ============  ===========
+die (um)                                    817.6x335.3   817.6x365.0   817.6x365.0
+spine                                       80.46 um      110.16 um     110.16 um
+cells after placement (with taps, lanes)    94,166        94,166        95,243
+utilization after placement                 77%           71%           71%
+clock tree: setup, slow / fast              +45.5/+191.6  +8.7/+170.6   +36.3/+181.4
+clock tree: hold, slow / fast               +13.7/+6.0    +19.4/+6.0    +20.3/+6.0
+global route: edges over adjusted capacity  166,848       25,158        22,017
+global route, before repair: setup slow     -367.9 ps     -89.3 ps      -142.1 ps
+global route, after repair: setup slow      -402.7 ps     +40.6 ps      +7.2 ps
+global route, after repair: hold fast       \-            +6.6 ps       +7.3 ps
+buffers added by repair at global route     45,868        37,294        97
+==========================================  ============  ============  ===========
 
 Routing and repair
 ------------------

@@ -103,5 +103,4 @@ slew limit on four pins::
 
     fail slew/func/SS: 4 pins over; worst rebuffer3188/A 0.3321 ns (at most 0.32), u_line_fanout.g_column[3].data_q[328]$_DFFE_PP_/SI 0.3257 ns (at most 0.32)
 
- No whole sign-off of run M has
-run.
+No whole sign-off of run M has run.

@@ -46,7 +46,11 @@ lvs           pass
 slack         pass    setup +52.0 ps (func, SS), hold +10.3 ps (shift, FF)
 clocks        pass    latency 450.4 ps, skew 57.2 ps, port skew 30.7 ps
 electrical    fail    wr_data[322] meets an AO22 with no buffer
-sdc, constrained, exceptions, levels, goals    pass
+sdc           pass
+constrained   pass
+exceptions    pass
+levels        pass
+goals         pass
 ============  ======  ========================================================
 
 The setup miss of run L is gone. The worst setup path at SS in the

@@ -67,15 +67,15 @@ windows set the run's length: its deck was written at minute 17 and the
 check ended at minute 98. ``make signoff`` gives the top's run fourteen
 jobs for that reason.
 
-==================================  ===========  ===========
-item                                run L        run N
-==================================  ===========  ===========
-sign-off's copy of the database     672 MB       192 MB
-fill cells                          2,504,390    about 326,000
-timing checks ended (slack)         88 min       17 min
-drop analysis ended (ir)            194 min      49 min
+==================================  =============  ===========
+item                                run L          run N
+==================================  =============  ===========
+sign-off's copy of the database     672 MB         192 MB
+fill cells                          2,504,390      about 326,000
+timing checks ended (slack)         88 min         17 min
+drop analysis ended (ir)            194 min        49 min
 whole run                           about 210 min  98 min
-==================================  ===========  ===========
+==================================  =============  ===========
 
 The drc windows drew the same 600 of 2,997 windows, which depend on the
 die and not on the fill.

@@ -37,16 +37,16 @@ Every run met setup at the slow corner with ideal clocks, 5% derates and
 
     run c   wns max 0.0   tns max 0.0   worst slack min -10.9
 
-==============================================  =====================  =======
-worst paths, run c                              logic                  slack
-==============================================  =====================  =======
-``u_word_coder.b_word[0][1]`` to ``c_delta_ok``  base-plus-delta test   25.6 ps
-``u_word_coder.c_push[2]`` to ``line_size[0]``   line size sum          60.1 ps
-``u_word_coder.c_shift_by[2]`` to                dictionary loop        74.0 ps
+===============================================  =====================  =======
+worst paths, run c                               logic                  slack
+===============================================  =====================  =======
+``u_word_coder.b_word[0][1]`` to ``c_delta_ok``   base-plus-delta test   25.6 ps
+``u_word_coder.c_push[2]`` to ``line_size[0]``    line size sum          60.1 ps
+``u_word_coder.c_shift_by[2]`` to                 dictionary loop        74.0 ps
 ``b_hit_full[3][0]``
-``u_bit_packer.merge_position[0]`` to            running offset         94.8 ps
+``u_bit_packer.merge_position[0]`` to             running offset         94.8 ps
 ``accumulator[196]``
-==============================================  =====================  =======
+===============================================  =====================  =======
 
 The base-plus-delta test of the word coder is the longest path in all three
 runs (38.5 ps of slack in run b, 47.9 ps in run a), and it runs through a

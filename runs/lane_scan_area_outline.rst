@@ -16,17 +16,17 @@ of the 15% growth allowance, which the plan meant for repair and hold
 buffers. The plan's figure for the synthesized area already counts scan
 flops, so the floorplan now counts each flop at the size of its scan twin.
 
-==========================  ============  ============
-figure                      run d         run f
-==========================  ============  ============
-area counted for the core   4,299 um2     4,882 um2
-core                        184.9 x 115.6 191.8 x 119.9
-placed utilization          52.1%         48.4%
-placed cells                28,396        28,502
-worst setup slack (slow)    49.0 ps       25.0 ps
-hold before repair          -11.5 ps      -11.6 ps
-scan chains                 4 x 1,993     6 x 1,329
-==========================  ============  ============
+==========================  =============  ============
+figure                      run d          run f
+==========================  =============  ============
+area counted for the core   4,299 um2      4,882 um2
+core                        184.9 x 115.6  191.8 x 119.9
+placed utilization          52.1%          48.4%
+placed cells                28,396         28,502
+worst setup slack (slow)    49.0 ps        25.0 ps
+hold before repair          -11.5 ps       -11.6 ps
+scan chains                 4 x 1,993      6 x 1,329
+==========================  =============  ============
 
 Between the two runs the Interface gave the lane six chains, so the chains
 now hold about 1,330 flops each. Run f passed all of ``make ci-lane``: the
