@@ -315,7 +315,8 @@ name their run (records in the run folder). The E rows name the runs of the
        well. The rule is in the top's make include, whose content the 1.0
        top's stages also track, so every top stage was rebuilt from an
        empty build folder to show the 1.0 layouts unchanged (run V).
-     - not covered
+     - run V: the grade top's placement stamp holds the lane view's
+       hash; no run changed a view to see the placement redone
    * - G7
      - Flat timing counts the write stream's 450 ps from the mean arrival
        over the lanes' flops too, and read ``wr_data[329]`` from

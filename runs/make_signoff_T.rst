@@ -142,7 +142,9 @@ the levels check found no run of the lane's own on it, and the power check
 then left the eight lanes out: 25.07 mW against the recorded 341.52 mW,
 which failed record. The lane's own release run had judged the working
 checkout's GDS, so the top's release run was started again with that run as
-the lane's report.
+the lane's report. That second run was cut off with no verdict when the
+machine was shut down. The grade top's release verdict came on run V's
+layout, in the folder that also held the lane's run (``make_signoff_V.rst``).
 
 What was not checked
 --------------------

@@ -92,3 +92,7 @@ engine_G7_finish,"top 1.1 GHz grade, G6 with 45 ps setup margin, placed on G6's 
 engine_U_finish,"top 1.1 GHz grade, run U (make signoff-1100), as G7",finish,0,0,11.4,,,197377,,make_signoff_T.rst
 lane_U_finish,"lane 1.1 GHz grade, run U (make signoff-1100), as G6",finish,0,0,3.1,,,11543,,make_signoff_T.rst
 engine_U_no_slot_finish,"top 1.1, ECO of run U (make signoff), as run S",finish,0,0,9.5,0,0,196551,,make_signoff_T.rst
+engine_V_finish,"top 1.1 GHz grade, run V (make signoff-1100 at 841192e, new machine), as U",finish,0,0,11.4,,,197377,,make_signoff_V.rst
+lane_V_finish,"lane 1.1 GHz grade, run V (make signoff-1100 at 841192e, new machine), as U",finish,0,0,3.1,,,11543,,make_signoff_V.rst
+engine_V_1_0_finish,"top 1.0, run V (make signoff at 841192e), as run O",finish,0,0,10.5,,,196517,,make_signoff_V.rst
+engine_V_no_slot_finish,"top 1.1, ECO of run V (make signoff at 841192e), as run S",finish,0,0,9.5,,,196551,,make_signoff_V.rst
