@@ -102,9 +102,9 @@ step                                   result
                                        rebuilt, levels, faults (06:47 to 07:27,
                                        beside the grade lane's release run)
 1.0 lane's own checks                  failed: none
-ECO's sign-off, 14 jobs                ECO_SIGNOFF
-ECO's own checks                       ECO_OWN
-placed-design check, 1.0 top's DEF     PLACED_FINAL
+ECO's sign-off, 14 jobs                running when this record was written
+ECO's own checks                       not yet run
+placed-design check, 1.0 top's DEF     not yet run
 =====================================  ============================================
 
 =====================================  ====================  ====================
@@ -117,7 +117,7 @@ lane mutants, all and control          not listed (run S:    26 of 30, 19 of 20
                                        26 of 30)
 lane clock insertion, skew (slow)      251.3 ps, 25.7 ps     251.3 ps, 25.7 ps
 lane utilization, SLVT                 51.9%, 1.0%           51.9%, 1.0%
-ECO_ROWS
+ECO figures                            see run U             not yet read
 =====================================  ====================  ====================
 
 Release runs
