@@ -384,7 +384,9 @@ its port budgets are the same in picoseconds. Inside the top, the registers
 and clock gates of the command, completion and freed-slot port sit in a
 fence at the west edge of the spine, beside their pins. Its figures come
 from run U, the grade's sign-off from a clean checkout of commit 37eaa67
-(``runs/make_signoff_T.rst``), and ``make GRADE=_1100 handoff`` writes its
+(``runs/make_signoff_T.rst``); run V, the same from a clean checkout of
+commit 841192e on a new machine, gave the same figures
+(``runs/make_signoff_V.rst``), and ``make GRADE=_1100 handoff`` writes its
 views into ``build/handoff_1100``.
 
 ======================================  ====================  ==========================
