@@ -92,7 +92,7 @@ lane, the 1.0 top and the ECO with the finish reports of runs S and U: the
 lane at 11,546 um2, the 1.0 top at 196,517 um2 with +51.0 ps of setup and
 +10.5 ps of hold, and the ECO at 196,551 um2 with +9.5 ps of hold, its cone
 comparison again taking 21 nets from the layout and adding 142 cells.
-``make signoff`` then ran from 06:47.
+``make signoff`` then ran from 06:46 to 08:58 (2 h 12 min).
 
 =====================================  ============================================
 step                                   result
@@ -102,9 +102,18 @@ step                                   result
                                        rebuilt, levels, faults (06:47 to 07:27,
                                        beside the grade lane's release run)
 1.0 lane's own checks                  failed: none
-ECO's sign-off, 14 jobs                running when this record was written
-ECO's own checks                       not yet run
-placed-design check, 1.0 top's DEF     not yet run
+ECO's sign-off, 14 jobs                SIGNOFF PASS engine_no_slot: 30 passed,
+                                       frozen, goals (7 of 7), levels and record
+                                       among them; not applicable: lock, antenna,
+                                       rebuilt, faults (07:27 to 08:43, alone)
+ECO's own checks                       failed: none (flat func +12.8 ps and
+                                       +5.9 ps, shift +5.9 ps of hold, insertion
+                                       502.0 ps, skew 50.1 ps, top after lanes
+                                       29.4 ps, idle 12.7%, SLVT 6.1%, 49 chains
+                                       with the longest at 1,721, reset and
+                                       withdrawn-shape checks, bump list)
+placed-design check, 1.0 top's DEF     every target met, chains of 438 to 1,708
+                                       flops; ``make signoff`` exited 0 at 08:58
 =====================================  ============================================
 
 =====================================  ====================  ====================
@@ -117,7 +126,13 @@ lane mutants, all and control          not listed (run S:    26 of 30, 19 of 20
                                        26 of 30)
 lane clock insertion, skew (slow)      251.3 ps, 25.7 ps     251.3 ps, 25.7 ps
 lane utilization, SLVT                 51.9%, 1.0%           51.9%, 1.0%
-ECO figures                            see run U             not yet read
+top setup, hold (ECO)                  +26.2 ps, +8.3 ps     +26.2 ps, +8.3 ps
+top power, drop VDD and VSS            311.65 mW, 1.41%,     311.65 mW, 1.41%,
+                                       1.25%                 1.25%
+top mutants, all and control           not listed            27 of 30, 19 of 20
+top mutants, design's own bench alone  25 of 30              25 of 30 (83.3%)
+ECO: added, removed, moved, resized    215, 36, 0, 0         215, 36, 0, 0
+ECO: nets rerouted                     571                   571
 =====================================  ====================  ====================
 
 Release runs
