@@ -84,7 +84,7 @@ load_ff = 5
 figure = "bench_intake_lines_per_kcycle"
 min = 1000
 
-# The 1.0 GHz top's outline: two rows of four lanes about the spine, 10 um channels
+# The 1.0 GHz top's outline: two rows of four lanes about the spine, 10.548 um channels (lanes on a 201.6 um column pitch)
 [[goal]]
 figure = "die_area_um2"
 max = 290800
