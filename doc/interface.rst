@@ -162,8 +162,15 @@ modulo 2\ :sup:`31`, so that the address has 40 bits.
 
 A free for a lane whose status ``ENABLED`` is 0, or for a full list, is
 accepted, dropped, and sets that lane's ``FREE_DISABLED`` or ``FREE_OVERFLOW``
-error bit. When a free and an allocation meet in one cycle on the same lane,
-the allocation goes first and the free is taken in a later cycle.
+error bit. ``ENABLED`` is the lane's own state when it takes the free, a few
+cycles after the transfer. A free that the lane takes before a disable empties
+its lists is emptied with them and sets no bit.
+
+A free transferred no later than the intake transfer of a page's last line is
+in its list for that page's allocation. One transferred after that line may or
+may not be. This holds for a free that the port takes with no other free in
+the 16 cycles before it. A free that waits behind earlier frees reaches its
+list later by the cycles that it waited.
 
 Registers
 ---------
@@ -171,7 +178,8 @@ Registers
 The bank runs on ``pclk``. Accesses take two cycles (setup and access) with no
 wait state, except counter reads. An unmapped address completes with
 ``apb_pslverr`` high, reads as 0 and changes nothing. Writes to read-only
-registers do the same.
+registers do the same. Bits that no field defines read as 0, and writes to
+them are ignored.
 
 =======  ==================  ====  ===========================================
 offset   name                type  description
@@ -202,7 +210,7 @@ command) has not completed, or the lane holds a write or completion that has
 not left the engine. ``CORE_RESET`` is high while the core
 is in reset.
 
-Write rules, each checked in the access cycle against the register state and
+Write rules, each checked in the setup cycle against the register state and
 the synchronized status:
 
 * A write to ``LANE_BASE`` L completes with ``apb_pslverr`` and changes nothing
@@ -220,12 +228,15 @@ wait for ``ENABLED`` and ``BUSY`` bit L to read 0, write the base, set the
 enable bit, and then supply the lane's free slots again, because a disable empties the free
 lists.
 
-Counters are 32 bits, held in the core and counting modulo 2\ :sup:`32`. A read
-sends a request to the core, which samples the counter and answers. The
-access ends with ``apb_pready`` when the answer arrives, at most eight
-``pclk`` cycles after its setup cycle. A counter read while ``CORE_RESET`` reads 1, or while the core
-enters reset before it answers, completes with ``apb_pslverr`` and reads 0.
-Counters restart at 0 after a core reset.
+Counters are 32 bits, held in the core and counting modulo 2\ :sup:`32`. A
+read sends a request to the core, which samples the counter and answers. A
+counter read counts the transfers up to the last ``clk`` edge at or before the
+``pclk`` edge that ends its setup phase. On silicon the synchronizer may move
+that point by a ``clk`` cycle. The access ends with ``apb_pready`` when the
+answer arrives, at most eight ``pclk`` cycles after its setup cycle. A counter
+read while ``CORE_RESET`` reads 1, or while the core enters reset before it
+answers, completes with ``apb_pslverr`` and reads 0. Counters restart at 0
+after a core reset.
 
 A read returns the register as it stands in the read's setup cycle. The bank
 registers the read data at the ``pclk`` edge that ends the setup phase and
@@ -288,13 +299,21 @@ written with the base that the lane held when the page started. The write
 rules above keep ``LANE_BASE`` stable whenever the core may capture it.
 
 A page is coded only if the lane's synchronized enable and ``ENABLED`` are
-both 1 when its first line reaches the coder. A page whose command reaches a
-lane that is not enabled is consumed from the
+both 1 as the page starts in the lane, before its first line reaches the
+coder. On an otherwise idle lane the page is coded if ``enable`` is sampled
+high at the later of the edges that sample its command and its first line at
+the lane pins (see "Lane pins") and at the next edge, and completes as
+"disabled" otherwise. A page that waits behind an earlier page of its lane is
+decided when it starts, which the pins don't show, so an enable change while
+it waits may go either way.
+
+A page whose command reaches a lane that is not enabled is consumed from the
 intake at the normal rate and completes as "disabled" with nothing written, so
 a disabled lane never blocks the intake or the command queue. When a lane's
-enable falls, the lane finishes the pages that it has already started (their
-first line has been coded), completes the pages that it has not started as
-"disabled", then empties its free lists and drops ``ENABLED``.
+enable falls, the lane empties its free lists and drops ``ENABLED`` once the
+pages that it had started have completed. Pages that it has not started
+complete as "disabled" before or after that, and ``BUSY`` stays high until
+they have.
 
 Reset of one domain alone
 -------------------------
@@ -350,7 +369,11 @@ below.
 pin                   dir  width  description
 ====================  ===  =====  ============================================
 ``clk``               in   1      core clock, ungated
-``rst_n``             in   1      registered synchronous reset from the spine
+``rst_n``             in   1      registered synchronous reset from the
+                                  spine, held low for at least 8 cycles. Every
+                                  output but ``wr_addr``, ``wr_data`` and
+                                  ``cpl_data`` is low from at most the third
+                                  edge that samples it low
 ``wake``              in   1      high from at least two cycles before each
                                   line, command or free reaches the lane's pins
                                   until the cycle of that transfer
@@ -377,13 +400,17 @@ pin                   dir  width  description
 ``base``              in   31     captured base, stable while ``enabled`` is 1
 ``enable``            in   1      synchronized enable bit
 ``enabled``           out  1      ``ENABLED`` status
-``busy``              out  1      ``BUSY`` status
+``busy``              out  1      ``BUSY`` status. It stays high until every
+                                  write and completion credit has come back
 ``ev_free_overflow``  out  1      one-cycle pulse: a free into a full list
 ``ev_free_disabled``  out  1      one-cycle pulse: a free while not enabled
 ``scan_en``           in   1
 ``scan_in``           in   6      lane chains 0 to 5
 ``scan_out``          out  6
 ====================  ===  =====  ============================================
+
+A page's lines may reach the lane before its command, up to the four line
+credits. The lane holds them until the command arrives.
 
 The spine captures ``base`` for the lane on the rising edge of the
 synchronized enable, and only while the lane's ``enabled`` is 0, which the

@@ -228,11 +228,13 @@ full list, a free while the lane is disabled, a dropped line and, from release
 1.1 on, a "no slot" completion sent. That is 32 events, 24 in release 1.0. It
 registers them, keeps each as pending, and once every 32 cycles of its slot
 counter flips the toggle of every pending event together. A toggle level
-therefore lasts at least 32 ns, over three periods of ``pclk``, and two events
-on one bit within a round flip it once. The slot counter and the pending bits
-are reset by the core reset, and the toggles only by the bank's reset, so a
-core reset alone sends no event, though it drops the events still pending.
-The Interface, "Registers", gives the timing that results at the ports.
+therefore lasts at least 32 ``clk`` cycles (29.1 ns at 1.1 GHz), over two
+periods of ``pclk``, which the synchronizer and its edge detector need. Two
+events on one bit within a round flip it once. The slot counter and the
+pending bits are reset by the core reset, and the toggles only by the bank's
+reset, so a core reset alone sends no event, though it drops the events still
+pending. The Interface, "Registers", gives the timing that results at the
+ports.
 
 ``apb_registers`` runs on ``pclk``. It holds the bases and enables, the sticky
 error bits, and the status synchronizers, and reads the core's counters by a
@@ -246,7 +248,9 @@ Latencies
 ---------
 
 Both figures are taken on an otherwise idle engine with ``wr_ready`` high,
-with the page's lines offered back to back.
+with the page's lines offered back to back and the command accepted at least
+two cycles before the first line (292 when the first line follows in the next
+cycle).
 
 ==========================  =================================================  =====
 figure                      from and to                                        value
@@ -274,7 +278,8 @@ lane ``wr_valid`` to ``wr_valid`` at the port                       3
 =============================================================  ======
 
 The allocation latency is not visible at the ports. The testbench takes it as
-the measured line-to-drain latency less the other stages of this table, so a
+the line-to-drain latency, measured with the command accepted at least two
+cycles before the first line, less the other stages of this table, so a
 change in any stage shows as a failure of one of the two figures.
 
 A completion leaves the lane two cycles after the page's last write, and
@@ -362,8 +367,10 @@ The lanes stand in two rows of four about a horizontal spine. The upper row
 holds lanes 0 to 3 from west to east, placed R0 with their pins facing south.
 The lower row holds lanes 4 to 7, placed MX with their pins facing north.
 Column ``c`` holds lanes ``c`` and ``c + 4``, and the spine serves both from
-one station between them. Channels between neighbouring lanes are 10 um
-wide and carry routing only. The lanes abut the spine.
+one station between them. Channels between neighbouring lanes are 10.548 um
+wide and carry routing only. They are the 201.6 um column pitch less the
+191.052 um lane, because the pitch is rounded up to the 0.576 um grid. The
+lanes abut the spine.
 
 The spine is sized by its horizontal wiring, not by its cells. The busiest cut
 is just west of the centre, where the west columns' write legs meet the final
