@@ -46,6 +46,33 @@ cell_libs = $(foreach flavour,LVT RVT SLVT, \
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
     $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz)
 
+# Release sources: a copy of the 1.0 sources under build/ with the patches of
+# later releases applied in order, release 1.1's first. Both tops are built
+# from it and tested with its bench; the lane's RTL is the same in both.
+
+RELEASE := $(BUILD)/release
+RELEASE_SRC := $(RELEASE)/src
+RELEASE_PATCHES := eco/no_slot.patch eco/spine.patch
+RELEASE_COPIED := rtl tb tests model designs
+
+RELEASE_SOURCES = $(shell find $(RELEASE_COPIED) -type f | sort)
+
+$(RELEASE_SRC).inputs: FORCE
+	@$(STAMP) $@ $(RELEASE_PATCHES) $(RELEASE_SOURCES) -- "$(RELEASE_COPIED)" "$(RELEASE_PATCHES)"
+
+$(RELEASE_SRC).done: $(RELEASE_SRC).inputs
+	rm -rf $(RELEASE_SRC)
+	mkdir -p $(RELEASE_SRC)
+	cp -r $(RELEASE_COPIED) $(RELEASE_SRC)/
+	rm -f $(RELEASE)/patch.log
+	for patch in $(RELEASE_PATCHES); do \
+	    patch -p1 -d $(RELEASE_SRC) --no-backup-if-mismatch < $$patch >> $(RELEASE)/patch.log; \
+	done
+	touch $@
+
+.PHONY: release-src
+release-src: $(RELEASE_SRC).done
+
 # Lane
 #
 # DICTIONARY_DEPTH=N on the command line builds a trial at that depth in a
@@ -316,19 +343,15 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)/lane.lef $(LANE)/lane.png $(ENGINE
 	tail -n 3 $(LANE)/signoff.log
 	$(MAKE) lane-own-checks
 
-# Both levels of the current release, 1.1: the lane, and the top as the
-# ECO of the no-slot bits on the 1.0 top's layout. The top's levels check
-# reads the lane's whole run, so the top's sign-off waits for it, but the
-# layouts are built beside it. The 1.0 top's own sign-off stays available
-# as signoff-engine; of its own checks, the placed-design check runs here on
-# its final DEF, since the ECO starts from that database.
+# Both levels of the 1.0 GHz grade: the lane, and the top laid out from the
+# release sources. The top's levels check reads the lane's whole run, so the
+# top's sign-off waits for it, but the top's layout is built beside it.
 .PHONY: signoff
 signoff:
-	$(MAKE) -j 2 signoff-lane no-slot-layout
-	$(MAKE) signoff-no-slot
-	$(MAKE) $(ENGINE)/checks/placed_final.pass
+	$(MAKE) -j 2 signoff-lane engine-layout
+	$(MAKE) signoff-engine
 
-# The 1.1 GHz grade: both levels from release 1.1's RTL in folders of their
+# The 1.1 GHz grade: both levels from the release sources in folders of their
 # own, the lane's sign-off beside the top's layout, then the top's sign-off
 # and own checks
 .PHONY: signoff-1100 layout-1100
@@ -336,17 +359,13 @@ layout-1100:
 	$(MAKE) GRADE=_1100 -j 2 lane-gds engine-layout
 
 # The sign-off runs take SIGNOFF_RECORD=--record where a change has moved the
-# grade's main figures, to write them into runs/signoff.csv for the record
-# check of later runs; the file is then committed.
+# main figures, to write them into runs/signoff.csv for the record check of
+# later runs; the file is then committed.
 SIGNOFF_RECORD :=
-ENGINE_1100 := $(BUILD)/engine_1100
 
 signoff-1100:
 	$(MAKE) GRADE=_1100 -j 2 signoff-lane engine-layout
-	signoff run signoff/engine_1100.toml -j 14 $(SIGNOFF_RECORD) > $(ENGINE_1100)/signoff.log 2>&1 \
-	    || { tail -n 40 $(ENGINE_1100)/signoff.log; exit 1; }
-	tail -n 3 $(ENGINE_1100)/signoff.log
-	$(MAKE) GRADE=_1100 engine-own-checks
+	$(MAKE) GRADE=_1100 signoff-engine
 
 # Worst setup path of each path class of the top, on a stage's database
 # (PATH_STAGE=2_place by default; 3_cts, 4_global_route, final), at the slow
@@ -380,6 +399,5 @@ lane-check: $(LANE)/check_placed.pass
 # One make run, so that every check reads the same placement
 ci-lane: lane-place lane-lec lane-early lane-check
 
-include eco/no_slot.mk
 include ci.mk
 include flow/handoff.mk

@@ -1,21 +1,21 @@
 {
   "top": "lane",
   "files": [
-    "build/no_slot/src/rtl/common/clock_gate.sv",
-    "build/no_slot/src/rtl/common/reset_synchronizer.sv",
-    "build/no_slot/src/rtl/common/sram_256x32.sv",
-    "build/no_slot/src/rtl/common/sram_256x64.sv",
-    "build/no_slot/src/rtl/common/synchronizer.sv",
-    "build/no_slot/src/rtl/lane/bit_packer.sv",
-    "build/no_slot/src/rtl/lane/buffer_pool.sv",
-    "build/no_slot/src/rtl/lane/drain_sequencer.sv",
-    "build/no_slot/src/rtl/lane/lane.sv",
-    "build/no_slot/src/rtl/lane/lane_clock_control.sv",
-    "build/no_slot/src/rtl/lane/line_buffer.sv",
-    "build/no_slot/src/rtl/lane/offset_table.sv",
-    "build/no_slot/src/rtl/lane/page_control.sv",
-    "build/no_slot/src/rtl/lane/slot_allocator.sv",
-    "build/no_slot/src/rtl/lane/word_coder.sv"
+    "build/release/src/rtl/common/clock_gate.sv",
+    "build/release/src/rtl/common/reset_synchronizer.sv",
+    "build/release/src/rtl/common/sram_256x32.sv",
+    "build/release/src/rtl/common/sram_256x64.sv",
+    "build/release/src/rtl/common/synchronizer.sv",
+    "build/release/src/rtl/lane/bit_packer.sv",
+    "build/release/src/rtl/lane/buffer_pool.sv",
+    "build/release/src/rtl/lane/drain_sequencer.sv",
+    "build/release/src/rtl/lane/lane.sv",
+    "build/release/src/rtl/lane/lane_clock_control.sv",
+    "build/release/src/rtl/lane/line_buffer.sv",
+    "build/release/src/rtl/lane/offset_table.sv",
+    "build/release/src/rtl/lane/page_control.sv",
+    "build/release/src/rtl/lane/slot_allocator.sv",
+    "build/release/src/rtl/lane/word_coder.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,42 +33,42 @@
   "bench": {
     "top": "engine_tb",
     "files": [
-      "build/no_slot/src/rtl/top/apb_registers.sv",
-      "build/no_slot/src/rtl/top/command_queue.sv",
-      "build/no_slot/src/rtl/top/completion_merge.sv",
-      "build/no_slot/src/rtl/top/engine.sv",
-      "build/no_slot/src/rtl/top/error_toggles.sv",
-      "build/no_slot/src/rtl/top/event_counters.sv",
-      "build/no_slot/src/rtl/top/free_router.sv",
-      "build/no_slot/src/rtl/top/lane_config.sv",
-      "build/no_slot/src/rtl/top/lane_wake.sv",
-      "build/no_slot/src/rtl/top/line_fanout.sv",
-      "build/no_slot/src/rtl/top/round_robin.sv",
-      "build/no_slot/src/rtl/top/skid_buffer.sv",
-      "build/no_slot/src/rtl/top/write_column.sv",
-      "build/no_slot/src/rtl/top/write_merge.sv",
-      "build/no_slot/src/tb/engine_scoreboard.sv",
-      "build/no_slot/src/tb/engine_tb.sv"
+      "build/release/src/rtl/top/apb_registers.sv",
+      "build/release/src/rtl/top/command_queue.sv",
+      "build/release/src/rtl/top/completion_merge.sv",
+      "build/release/src/rtl/top/engine.sv",
+      "build/release/src/rtl/top/error_toggles.sv",
+      "build/release/src/rtl/top/event_counters.sv",
+      "build/release/src/rtl/top/free_router.sv",
+      "build/release/src/rtl/top/lane_config.sv",
+      "build/release/src/rtl/top/lane_wake.sv",
+      "build/release/src/rtl/top/line_fanout.sv",
+      "build/release/src/rtl/top/round_robin.sv",
+      "build/release/src/rtl/top/skid_buffer.sv",
+      "build/release/src/rtl/top/write_column.sv",
+      "build/release/src/rtl/top/write_merge.sv",
+      "build/release/src/tb/engine_scoreboard.sv",
+      "build/release/src/tb/engine_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/no_slot/src/tests/cases"
+      "build/release/src/tests/cases"
     ],
     "instance": "dut.u_lane0",
     "seconds": 20,
     "plusargs": [
-      "+test=workload +cases=build/no_slot/src/tests/cases",
-      "+test=raw4 +cases=build/no_slot/src/tests/cases",
-      "+test=mixed +cases=build/no_slot/src/tests/cases",
-      "+test=alloc +cases=build/no_slot/src/tests/cases",
-      "+test=backpressure +cases=build/no_slot/src/tests/cases",
-      "+test=core_reset +cases=build/no_slot/src/tests/cases",
-      "+test=apb_reset +cases=build/no_slot/src/tests/cases",
-      "+test=disable +cases=build/no_slot/src/tests/cases",
-      "+test=latency +cases=build/no_slot/src/tests/cases",
-      "+test=error_bits +cases=build/no_slot/src/tests/cases",
-      "+test=no_slot_reset +cases=build/no_slot/src/tests/cases",
-      "+test=event_reset +cases=build/no_slot/src/tests/cases"
+      "+test=workload +cases=build/release/src/tests/cases",
+      "+test=raw4 +cases=build/release/src/tests/cases",
+      "+test=mixed +cases=build/release/src/tests/cases",
+      "+test=alloc +cases=build/release/src/tests/cases",
+      "+test=backpressure +cases=build/release/src/tests/cases",
+      "+test=core_reset +cases=build/release/src/tests/cases",
+      "+test=apb_reset +cases=build/release/src/tests/cases",
+      "+test=disable +cases=build/release/src/tests/cases",
+      "+test=latency +cases=build/release/src/tests/cases",
+      "+test=error_bits +cases=build/release/src/tests/cases",
+      "+test=no_slot_reset +cases=build/release/src/tests/cases",
+      "+test=event_reset +cases=build/release/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,11 +1,8 @@
 # Hand-off views for chip integration, from the finished lane and engine.
-# Included by the top-level Makefile after both levels. From release 1.1 on
-# the top's views come from the ECO database of the no-slot bits; the lane's
-# are those of its own build, which the ECO leaves as it is.
+# Included by the top-level Makefile after both levels.
 #
 # A speed grade (GRADE=_1100) takes its own lane, top and constraints and
-# writes into a folder of its own; its top is built from release 1.1's RTL,
-# so it needs no ECO.
+# writes into a folder of its own.
 #
 # HANDOFF_LANE and HANDOFF_ENGINE name the finished builds that the views come
 # from. Given as absolute paths, they match none of the build rules, so the
@@ -13,7 +10,7 @@
 
 HANDOFF := $(BUILD)/handoff$(GRADE)
 HANDOFF_LANE := $(LANE)
-HANDOFF_ENGINE := $(if $(GRADE),$(ENGINE),$(NO_SLOT))
+HANDOFF_ENGINE := $(ENGINE)
 HANDOFF_THREADS := 3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift

@@ -11,15 +11,14 @@ ENGINE_SHIFT_SDC := constraints/engine$(GRADE)_shift.sdc
 ENGINE_CONFIG := signoff/engine$(GRADE).toml
 ENGINE_GRADE_FILES := $(if $(GRADE),$(sort $(wildcard flow/$(ENGINE_BLOCK)/*.tcl)))
 
-# A grade is built from release 1.1's RTL, the patched copy of eco/, and is
-# checked with release 1.1's bench
-ENGINE_SOURCE := $(if $(GRADE),$(BUILD)/no_slot/src)
-ENGINE_SOURCE_DONE := $(if $(GRADE),$(BUILD)/no_slot/src.done)
-ENGINE_RTL := $(addprefix $(if $(GRADE),$(ENGINE_SOURCE)/),$(ENGINE_RTL_FILES))
+# Both grades are built from the release sources and checked with their bench
+ENGINE_SOURCE := $(RELEASE_SRC)
+ENGINE_SOURCE_DONE := $(RELEASE_SRC).done
+ENGINE_RTL := $(addprefix $(ENGINE_SOURCE)/,$(ENGINE_RTL_FILES))
 
 # The lane's RTL gives the black boxes their ports; its body is not read
 ENGINE_BLACK_BOXES := lane
-ENGINE_BOX_RTL := $(if $(GRADE),$(ENGINE_SOURCE)/)rtl/lane/lane.sv
+ENGINE_BOX_RTL := $(ENGINE_SOURCE)/rtl/lane/lane.sv
 
 # Same cell rules as the lane: LVT flops with a scan twin, LVT clock gates
 ENGINE_LIBS := $(call cell_libs,SS)
@@ -90,12 +89,11 @@ $(ENGINE)/2_place.odb: $(ENGINE)/place.inputs
 	scripts/check_withdrawn.sh $(ENGINE)/2_place.v
 
 # Bump feed points for the drop analysis, from the floorplan's M9 straps.
-# This rewrites the end of signoff/engine.toml, which is then committed.
+# This rewrites the end of the top's sign-off configuration, which is then
+# committed.
 
 .PHONY: engine-bumps
-# The ECO keeps the 1.0 top's floorplan, so both configurations of the 1.0
-# top take its bumps; a grade's top takes its own floorplan's
-ENGINE_BUMP_CONFIGS := $(if $(GRADE),$(ENGINE_CONFIG),signoff/engine.toml signoff/engine_no_slot.toml)
+ENGINE_BUMP_CONFIGS := $(ENGINE_CONFIG)
 
 engine-bumps: $(ENGINE)/1_floorplan.odb
 	python3 scripts/engine_bumps.py $(ENGINE)/1_floorplan.def $(ENGINE_BUMP_CONFIGS)
@@ -277,7 +275,7 @@ $(ENGINE)/checks/power/windows.env: $(ENGINE_FINAL_NETLISTS) scripts/engine_powe
     tests/engine_power_dump.sv tb/engine_tb.sv tb/engine_scoreboard.sv $(ENGINE_SOURCE_DONE)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(if $(GRADE),BENCH_ROOT=$(ENGINE_SOURCE)) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) python3 scripts/engine_power_activity.py $(ENGINE_SIMULATE) $(PLATFORM_DIR) $(ENGINE)/final.v \
+	BENCH_ROOT=$(ENGINE_SOURCE) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) python3 scripts/engine_power_activity.py $(ENGINE_SIMULATE) $(PLATFORM_DIR) $(ENGINE)/final.v \
 	    $(LANE)/final.v $(@D) > $(@D)/activity.log 2>&1 || { tail -n 5 $(@D)/activity.log; exit 1; }
 
 $(ENGINE)/checks/idle_power.pass: $(ENGINE)/checks/power/windows.env scripts/engine_idle_power.tcl \
@@ -292,11 +290,11 @@ $(ENGINE)/checks/idle_power.pass: $(ENGINE)/checks/power/windows.env scripts/eng
 
 # Four-state run of the RTL from an all-unknown start through its resets
 
-$(ENGINE)/checks/reset_x.pass: scripts/check_reset_x.py tests/reset_x_tb.sv designs/engine.json \
+$(ENGINE)/checks/reset_x.pass: scripts/check_reset_x.py tests/reset_x_tb.sv \
     $(ENGINE_SOURCE_DONE) $(ENGINE_RTL)
 	@mkdir -p $(@D)
 	rm -f $@
-	python3 scripts/check_reset_x.py --simulator $(ENGINE_SIMULATE) $(if $(GRADE),--rtl-root $(ENGINE_SOURCE)) \
+	python3 scripts/check_reset_x.py --simulator $(ENGINE_SIMULATE) --rtl-root $(ENGINE_SOURCE) \
 	    --out $(@D)/reset_x
 	touch $@
 
@@ -326,7 +324,8 @@ engine-own-checks:
 engine-layout: $(ENGINE)/final.gds $(ENGINE)/engine.png
 
 signoff-engine: engine-layout
-	signoff run $(ENGINE_CONFIG) -j 14 > $(ENGINE)/signoff.log 2>&1 || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
+	signoff run $(ENGINE_CONFIG) -j 14 $(SIGNOFF_RECORD) > $(ENGINE)/signoff.log 2>&1 \
+	    || { tail -n 40 $(ENGINE)/signoff.log; exit 1; }
 	tail -n 3 $(ENGINE)/signoff.log
 	$(MAKE) engine-own-checks
 
