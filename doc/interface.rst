@@ -107,10 +107,17 @@ and sends a page's lines only after its command has been accepted. Lines for
 one lane arrive in the order of that lane's commands. Lines of different lanes
 may interleave freely.
 
+A command that ``cmd_ready`` accepts always reaches its lane, whatever the
+host sends for other lanes. ``cmd_ready`` can fall for every lane once one
+lane has three or more accepted commands whose pages have not started, and
+rises again as that lane starts pages, so a host that holds one lane's lines
+back may also hold up commands for the others.
+
 The engine keeps, for each lane, the number of lines owed: 64 for each
-accepted command, less one for each accepted line. A line for a lane that is
-owed none is accepted at the normal rate, discarded, and sets that lane's
-``LINE_DROPPED`` error bit. This covers a host that keeps offering lines of a
+accepted command, less one for each accepted line. The count is taken in the
+cycle in which a line is accepted, so a line accepted before its lane's next
+command is owed none. A line for a lane that is owed none is accepted at the
+normal rate, discarded, and sets that lane's ``LINE_DROPPED`` error bit. This covers a host that keeps offering lines of a
 page that a core reset has dropped: after a core reset the host must abandon
 every page that it had started and send each again with a new command.
 

@@ -198,12 +198,33 @@ Top
 ---
 
 ``command_queue`` holds a two-entry skid buffer at the command port and a
-queue a lane, and sends each lane its commands as the lane returns credits.
-It counts the lines owed to each lane.
+four-entry queue a lane. The skid buffer's head moves into its lane's queue,
+and each queue sends its lane a command whenever the lane holds one of its
+two command credits, which the lane returns as it starts a page. A command
+must never wait behind another lane's, because that lane's queue may drain
+only once the host sends its lines, and the host may first send the lines
+of the waiting command. The port therefore takes a command only while every
+lane holds two or fewer commands in its queue and the skid buffer, judged
+from registers a cycle ahead. A lane then holds at most four there, which
+its queue can take, so the head always moves on and an accepted command
+reaches its lane's queue two cycles after its transfer. ``cmd_ready``
+therefore falls for every lane in the cycle after one lane holds three
+commands there, which happens only once that lane's credits are used, and
+rises again as the lane starts pages. The module also counts each lane's
+pages from command to completion for its ``BUSY`` bit.
 
-``line_fanout`` holds the intake skid buffer and the per-lane line credits,
-and broadcasts each line along the spine in registered stages, with a valid
-for one lane. A line for a lane that is owed none is accepted and dropped.
+``line_fanout`` holds the intake skid buffer, the lines owed to each lane
+and the per-lane line credits, and broadcasts each line along the spine in
+registered stages, with a valid for one lane. Whether a line is owed is
+decided in the cycle in which the port accepts it, from the commands
+accepted in earlier cycles, so that a command accepted after the line can
+never claim it. The decision travels with the line through the skid buffer
+as a 513th bit. At the head, an owed line leaves when its lane holds a line
+credit, and a line owed none is dropped at once and raises the lane's
+``LINE_DROPPED`` event, as the Interface's error-bit timing assumes. The
+freed-slot port's skid buffer also waits for a lane's credits, but the lane
+returns them as it files each free, whatever the host sends, so no free
+waits on the host.
 
 ``write_merge`` is a registered tree: a station for each pair of lanes in a
 column, then one for the columns, then a two-entry output queue. Each node is
