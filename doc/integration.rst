@@ -8,9 +8,10 @@ What it does at its ports and registers is in the Interface document. How it
 is built and sized is in the Specification. Figures below name the run that
 measured them, and each run has a record in ``runs/``.
 
-Both levels are signed off, and the views in the hand-off come from the
-signed-off databases (see "Status of the delivery"). Release 1.1 changes the
-top alone, as an ECO of its signed-off layout (see "Release 1.1").
+Both levels of both speed grades are signed off, and the views in the
+hand-off come from the signed-off databases (see "Status of the delivery").
+Every release after 1.0 changed the top alone (see "Changes since release
+1.0").
 
 Placement
 ---------
@@ -76,15 +77,13 @@ bumps                      112 for VDD, 112 for VSS
 =========================  ============================================
 
 The workload of the testbench draws 311.6 mW, 289.7 mW of it in the eight
-lanes (36.21 mW each), by sign-off's power check on run O with the lane's
-figure from lane run m's database under the same bench (``runs/signoff.csv``;
-run N's whole run read 325.6 mW with the lane's figure from before the bench
-gained its power-up reads). The memories count at the figures that the
+lanes (36.21 mW each), by sign-off's power check on run W
+(``runs/signoff.csv``). The memories count at the figures that the
 requirements give for full rate. Every rail carries the same current. At the
 0.7 V of the drop analysis that is about 445 mA on each of VDD and VSS.
 
 The static drop is budgeted as 3% from the bumps down, 1.0% inside a lane
-and 2.0% in the top. In run O the lane measured 0.25% and the top 1.41% on
+and 2.0% in the top. In run W the lane measured 0.25% and the top 1.41% on
 VDD (1.25% on VSS). Together they take 1.66%, so 1.34% of the 3% is left
 for the chip if it holds the engine to 3% at the cells. The package and
 the chip's own bumps are outside that budget. If the chip feeds the engine
@@ -100,10 +99,10 @@ west edge on M4. In the shift mode both clocks run at 100 MHz.
 ====================================  =========  ===============================
 item                                  limit      measured
 ====================================  =========  ===============================
-insertion from ``clk``, slow corner   595 ps     502.0 ps (engine run O, flat)
-skew over both levels, slow corner    100 ps     51.1 ps (engine run O, flat)
-``clk`` at the lanes' clock pins      270 ps     250.3 ps (engine run O, flat)
-top registers after the lanes' mean   40 ps      30.4 ps (engine run O, flat)
+insertion from ``clk``, slow corner   595 ps     515.3 ps (engine run W, flat)
+skew over both levels, slow corner    100 ps     44.5 ps (engine run W, flat)
+``clk`` at the lanes' clock pins      270 ps     254.0 ps (engine run W, flat)
+top registers after the lanes' mean   40 ps      28.7 ps (engine run W, flat)
 ====================================  =========  ===============================
 
 The insertion is what the chip's memory fabric has to balance against. The
@@ -181,8 +180,8 @@ Scan
 The engine has full scan with 49 chains on ``scan_in[48:0]`` and
 ``scan_out[48:0]``, enabled by ``scan_en``. Chains 0 to 47 are clocked by
 ``clk``, each through one of the lanes' own chains (six a lane). Chain 48 is clocked
-by ``pclk``. In run O the longest chain holds 1,708 flops against a limit of
-2,000, and all 49 shift through (engine run O, scan shift script).
+by ``pclk``. In run W the longest chain holds 1,710 flops against a limit of
+2,000, and all 49 shift through (engine run W, scan shift script).
 
 The shift mode is ``scan_en`` at 1 with both clocks at 100 MHz, and its
 constraints are the hand-off SDC ``engine_shift_*``. ``scan_en`` must be 0
@@ -227,7 +226,7 @@ Each lane holds eight ``fakeram_256x64`` and one ``fakeram7_256x32`` of the
 new release, 72 macros in the engine. The release withdraws the 256x128
 single-port shape (``fakeram_256x128``), which the build removes from its copy
 of the kit. No netlist at either level instantiates it (both levels of
-run O), and the checks of both levels fail if one does.
+run W), and the checks of both levels fail if one does.
 
 The memories come with a typical timing view only. The lane times them with
 a 10% derate each way at every corner, and every figure that rests on this
@@ -237,33 +236,33 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff`` from the finished
-lane and, from release 1.1 on, from the ECO's top, and then runs the checks
-below. Each view has a target of its own. The run and commit columns name
-the ``make signoff`` run that built the databases. For release 1.1 that is
-run S, whose lane is lane run m again (its views equal run O's, the date
-aside) and whose top is the ECO. ``make handoff`` wrote the views in the project's
-checkout from the same databases (trial K's, which run S repeats exactly) in
-16 minutes 23 seconds, and both checks passed: the views
-agree at both levels (1,225 lane and 1,368 engine signal pins in LEF, netlist
-and GDS, three Liberty views each), and the self-contained SDC times each
-final netlist as the project's constraints do on all twelve level, mode and
-corner sets (``runs/eco_no_slot.rst``).
+lane and top, and then runs the checks below. Each view has a target of its
+own. The run and commit columns name the ``make signoff`` run that built the
+databases. For release 1.3 that is run W, whose lane is lane run m again
+(its layout equals run O's) and whose top is laid out from the release
+sources. ``make handoff`` wrote the views in run W's clean checkout in two
+minutes, and both checks passed: the views agree at both levels (1,225 lane
+and 1,368 engine signal pins in LEF, netlist and GDS, three Liberty views
+each), and the self-contained SDC times each final netlist as the project's
+constraints do on all twelve level, mode and corner sets. ``make
+GRADE=_1100 handoff`` did the same for the 1.1 GHz grade in the same run,
+with the same counts, into ``build/handoff_1100`` (``runs/make_signoff_W.rst``).
 
 =======  ======  ========================  ===================  ==============================  ========================================
 view     level   corner or mode            target               file                            run, commit
 =======  ======  ========================  ===================  ==============================  ========================================
-GDS      lane                              ``handoff-gds``      ``gds/lane.gds``                run S, 9776a61 (release 1.1)
-GDS      engine  lanes merged in           ``handoff-gds``      ``gds/engine.gds``              run S, 9776a61 (release 1.1)
-LEF      lane                              ``handoff-lef``      ``lef/lane.lef``                run S, 9776a61 (release 1.1)
-LEF      engine                            ``handoff-lef``      ``lef/engine.lef``              run S, 9776a61 (release 1.1)
-Liberty  lane    slow, typical, fast       ``handoff-lib``      ``lib/lane_CORNER.lib``         run S, 9776a61 (release 1.1)
-Liberty  engine  slow, typical, fast       ``handoff-lib``      ``lib/engine_CORNER.lib``       run S, 9776a61 (release 1.1)
-netlist  lane    with scan                 ``handoff-netlist``  ``netlist/lane.v``              run S, 9776a61 (release 1.1)
-netlist  engine  with scan                 ``handoff-netlist``  ``netlist/engine.v``            run S, 9776a61 (release 1.1)
-SPEF     lane    slow, typical, fast       ``handoff-spef``     ``spef/lane_CORNER.spef``       run S, 9776a61 (release 1.1)
-SPEF     engine  slow, typical, fast       ``handoff-spef``     ``spef/engine_CORNER.spef``     run S, 9776a61 (release 1.1)
-SDC      lane    func, shift, each corner  ``handoff-sdc``      ``sdc/lane_MODE_CORNER.sdc``    run S, 9776a61 (release 1.1)
-SDC      engine  func, shift, each corner  ``handoff-sdc``      ``sdc/engine_MODE_CORNER.sdc``  run S, 9776a61 (release 1.1)
+GDS      lane                              ``handoff-gds``      ``gds/lane.gds``                run W, 9a2a2b1 (release 1.3)
+GDS      engine  lanes merged in           ``handoff-gds``      ``gds/engine.gds``              run W, 9a2a2b1 (release 1.3)
+LEF      lane                              ``handoff-lef``      ``lef/lane.lef``                run W, 9a2a2b1 (release 1.3)
+LEF      engine                            ``handoff-lef``      ``lef/engine.lef``              run W, 9a2a2b1 (release 1.3)
+Liberty  lane    slow, typical, fast       ``handoff-lib``      ``lib/lane_CORNER.lib``         run W, 9a2a2b1 (release 1.3)
+Liberty  engine  slow, typical, fast       ``handoff-lib``      ``lib/engine_CORNER.lib``       run W, 9a2a2b1 (release 1.3)
+netlist  lane    with scan                 ``handoff-netlist``  ``netlist/lane.v``              run W, 9a2a2b1 (release 1.3)
+netlist  engine  with scan                 ``handoff-netlist``  ``netlist/engine.v``            run W, 9a2a2b1 (release 1.3)
+SPEF     lane    slow, typical, fast       ``handoff-spef``     ``spef/lane_CORNER.spef``       run W, 9a2a2b1 (release 1.3)
+SPEF     engine  slow, typical, fast       ``handoff-spef``     ``spef/engine_CORNER.spef``     run W, 9a2a2b1 (release 1.3)
+SDC      lane    func, shift, each corner  ``handoff-sdc``      ``sdc/lane_MODE_CORNER.sdc``    run W, 9a2a2b1 (release 1.3)
+SDC      engine  func, shift, each corner  ``handoff-sdc``      ``sdc/engine_MODE_CORNER.sdc``  run W, 9a2a2b1 (release 1.3)
 =======  ======  ========================  ===================  ==============================  ========================================
 
 The lane's SPEF is read once for each of its eight instances, by path. ASAP7
@@ -330,50 +329,50 @@ Estimates and known limits
 * The spine is filled mostly with decap cells. The kit gives them no power
   view, so their leakage is in none of the power figures.
 
-Release 1.1
------------
+Changes since release 1.0
+-------------------------
 
 Release 1.1 adds bits 31:24 of ``ERROR``, ``NO_SLOT``, one for each lane,
 set when a completion with outcome "no slot" leaves the completion port (the
-Interface, "Registers"). A release 1.0 engine reads these bits as 0. The
-change lies in the spine alone: the completion merge, the error toggles, the
-bank's error synchronizer and the ``ERROR`` register. It is made as an ECO
-of the top's signed-off layout of run O, in which the new and changed
-registers and their logic are placed beside the cells that they join, every
-other cell stays where it is, and the routing is completed incrementally.
+Interface, "Registers"). A release 1.0 engine reads these bits as 0.
 
-For the chip this means the following:
+Release 1.3 mends two faults of the spine that releases 1.1 and 1.2 share.
+At the ports:
 
-* The ports, their pins and layers, the outline and the abstract's
-  obstructions do not change, and neither do the clocks, resets and port
-  budgets.
-* The lane is the lane of run O, and its views do not change.
-* The top's views of release 1.1 (GDS, LEF, Liberty, netlist, SPEF and SDC)
-  are written from the ECO's database. They have the same form as in release
-  1.0, with the same pins and the same clock and port arcs, so a chip flow
-  reads them as it read the 1.0 views. Their timing and power figures are
-  the ECO run's own.
+* A command that ``cmd_ready`` accepts always reaches its lane. Before, a
+  command for one lane could wait behind another lane's seventh command and
+  hang the engine when the host sent the waiting command's lines first.
+  ``cmd_ready`` now falls for every lane once one lane has three or more
+  accepted commands whose pages have not started, and rises as that lane
+  starts pages (the Interface, "Page transfer"). A host that sends the
+  lines of accepted pages in any order is not affected otherwise.
+* A line accepted before its lane's next command is dropped and sets
+  ``LINE_DROPPED``. Before, such a line could become line 0 of that
+  command's page when it waited in the intake.
 
-The figures of the top that the ECO can move, from run S (``make signoff``
-of release 1.1, ``runs/eco_no_slot.rst``), against release 1.0's run O:
+Both tops of release 1.3 are laid out again from the mended sources, with
+the same floorplans, pins, power grid, bumps and clock structure, so the
+views have the same form and the same pins as before and a chip flow reads
+them as it read release 1.2's. The lanes are unchanged. The 1.0 GHz top of
+releases 1.1 and 1.2 was an ECO of release 1.0's layout. Release 1.3's is a
+layout of its own, so its figures move:
 
-=========================================  ===========  ===========
-item (top)                                 release 1.0  release 1.1
-=========================================  ===========  ===========
-setup slack, slow corner (sign-off)        +52.0 ps     +26.2 ps
-setup slack, slow corner (flat)            +46.4 ps     +12.8 ps
-hold slack, fast corner (sign-off)         +10.3 ps     +8.3 ps
-hold slack, fast corner (flat)             +5.9 ps      +5.9 ps
-workload power                             311.6 mW     311.7 mW
-static drop of the top, VDD and VSS        1.41%,       1.41%,
-                                           1.25%        1.25%
-longest scan chain                         1,708 flops  1,721 flops
-sign-off verdict of the top                PASS         PASS
-=========================================  ===========  ===========
+=========================================  ==============  ==============
+item (1.0 GHz top)                         release 1.2     release 1.3
+=========================================  ==============  ==============
+setup slack, slow corner (sign-off)        +26.2 ps        +35.5 ps
+setup slack, slow corner (flat)            +12.8 ps        +6.2 ps
+hold slack, fast corner (sign-off)         +8.3 ps         +10.0 ps
+hold slack, fast corner (flat)             +5.9 ps         +5.9 ps
+workload power                             311.7 mW        311.6 mW
+static drop of the top, VDD and VSS        1.41%, 1.25%    1.41%, 1.25%
+longest scan chain                         1,721 flops     1,710 flops
+SLVT share of the top                      6.1%            7.7%
+sign-off verdict of the top                PASS            PASS
+=========================================  ==============  ==============
 
-The worst setup path of release 1.1 is new: ``cpl_ready`` into the
-``no_slot_sent`` registers of the completion merge, under the port's budget
-of 0.55 ns. Every other figure in these notes is release 1.0's.
+The worst setup paths of the 1.0 GHz top are now the completion outputs
+(``cpl_data[15]`` at +6.2 ps flat, under the port's budget of 0.55 ns).
 
 The 1.1 GHz grade
 -----------------
@@ -382,12 +381,10 @@ The grade has the 1.0 GHz grade's outlines, pins, macro places, power grid,
 bumps and clock structure, so it drops into the same chip floorplan, and
 its port budgets are the same in picoseconds. Inside the top, the registers
 and clock gates of the command, completion and freed-slot port sit in a
-fence at the west edge of the spine, beside their pins. Its figures come
-from run U, the grade's sign-off from a clean checkout of commit 37eaa67
-(``runs/make_signoff_T.rst``); run V, the same from a clean checkout of
-commit 841192e on a new machine, gave the same figures
-(``runs/make_signoff_V.rst``), and ``make GRADE=_1100 handoff`` writes its
-views into ``build/handoff_1100``.
+fence at the west edge of the spine, beside their pins. The figures of both
+grades come from run W at commit 9a2a2b1 (``runs/make_signoff_W.rst``):
+``make signoff-1100`` and ``make signoff`` from clean checkouts, and ``make
+handoff`` of each grade after them.
 
 ======================================  ====================  ==========================
 item                                    1.0 GHz grade         1.1 GHz grade
@@ -396,38 +393,35 @@ clock period                            1,000 ps              909 ps
 lane pins, input and output delay       500 ps                454.5 ps
 top ports                               as above              as above
 lane setup and hold, sign-off           +63.0 ps, +5.5 ps     +56.2 ps, +3.2 ps
-top setup and hold, sign-off            +26.2 ps, +8.3 ps     +32.8 ps, +10.9 ps
-flat setup and hold, functional mode    +12.8 ps, +5.9 ps     +21.9 ps, +5.9 ps
-clock insertion and skew, flat          502.0 ps, 50.1 ps     525.9 ps, 45.5 ps
-lane clock pins, insertion and spread   250.3 ps              263.2 ps, 12.6 ps
-workload power, lane and top            36.21 mW, 311.7 mW    39.56 mW, 341.5 mW
-idle standard-cell power                12.7%                 12.5%
+top setup and hold, sign-off            +35.5 ps, +10.0 ps    +8.5 ps, +9.4 ps
+flat setup and hold, functional mode    +6.2 ps, +5.9 ps      +4.5 ps, +5.9 ps
+clock insertion and skew, flat          515.3 ps, 44.5 ps     512.8 ps, 39.9 ps
+lane clock pins, insertion and spread   254.0 ps, 6.8 ps      251.4 ps, 9.2 ps
+workload power, lane and top            36.21 mW, 311.6 mW    39.56 mW, 341.2 mW
+idle standard-cell power                12.8%                 12.5%
 memory power at full rate (per macro)   2.0 mW, 1.2 mW        2.2 mW, 1.32 mW
 static drop, lane                       0.25%                 0.26% (VDD), 0.27% (VSS)
 static drop, top                        1.41% (VDD), 1.25%    1.54% (VDD), 1.36% (VSS)
-SLVT share, lane and top                1.0%, 6.1%            2.1%, 10.9%
+                                        (VSS)
+SLVT share, lane and top                1.0%, 7.7%            2.1%, 12.7%
 ======================================  ====================  ==========================
 
-The top's worst setup path at sign-off runs from ``free_data[14]`` into the
-freed-slot skid buffer (+32.8 ps), and its worst output from
-``u_write_merge.read_pointer_q`` to ``wr_data[315]`` (+76.9 ps). Flat timing,
-which counts the port budgets from the mean over the lanes' flops too, has
-``wr_data[505]`` at +21.9 ps. The completion outputs, which missed by 44.4
-ps before the fence, have +48.5 ps in the layout's own timing.
+The grade top's worst setup path at sign-off runs from ``cmd_valid`` into
+the enable of the clock gate of the command skid buffer's entries (+8.5
+ps), and flat timing finds the same path at +4.5 ps. Its worst output runs
+from ``u_write_merge.read_pointer_q`` to ``wr_data[444]`` (+84.8 ps).
 
 Status of the delivery
 ----------------------
 
-Release 1.0's levels are signed off: ``make signoff`` from a clean checkout
-at commit 56bd9c6 (run O) gave SIGNOFF PASS for the lane and for the top.
-Release 1.1 is signed off: its ``make signoff`` from a clean checkout (run
-S, commit 0085b58, with the top's sign-off run again in the same clone at
-959b0af after a stale row of the open items went) gave SIGNOFF PASS for the
-lane and for the ECO's top. A release counts mutants with the design's own
-bench alone, which catches 25 of 30 in release 1.1 against a bar of 26, so
-the top's release run fails that check; it changes nothing in the views. Release 1.2 repeats that ``make signoff`` from a clean
-checkout of commit 37eaa67 (run U) with the same layouts and figures, and
-signs off both levels of the 1.1 GHz grade from the same checkout with
-``make signoff-1100``. The README gives each target
-against its measured figure and the run behind it, and the open items are
-listed with the sign-off configurations.
+Release 1.3 is signed off in both grades. ``make signoff`` and ``make
+signoff-1100`` from clean checkouts of commit 9a2a2b1 (run W,
+``runs/make_signoff_W.rst``) gave SIGNOFF PASS for the lane (27 checks)
+and the top (28 checks) of each grade, with every own check passing, and
+``make handoff`` of each grade wrote its views and passed both agreement
+checks. A release counts mutants with the design's own bench alone, which
+catches 25 of 30 drawn mutants of the top against a bar of 26, so the top
+would fail that check at a release, as in releases 1.1 and 1.2; no release
+run of release 1.3 was made. It changes nothing in the views. The README
+gives each target against its measured figure and the run behind it, and
+the open items are listed with the sign-off configurations.

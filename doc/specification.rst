@@ -775,7 +775,7 @@ The 1.1 GHz grade
 -----------------
 
 Expanders built on faster DDR5 parts need the engine at 1.1 GHz. The grade
-is the same RTL as release 1.1, laid out again at a 909 ps period with the
+is the same RTL as the 1.0 GHz grade, laid out at a 909 ps period with the
 1.0 GHz grade's outlines, floorplans, macro and pin places, power grids and
 clock structure, so that it drops into the same chip floorplan. Only the
 period, the Vt choice, sizing and the placement and clock tree settings may
@@ -849,8 +849,9 @@ lane clock skew target         25 ps, against 40 ps, which let the grade's
                                routed lane spread to 48.6 ps
 =============================  ===========================================
 
-The flow's own Vt choice then left 2.1% SLVT in the lane and 10.9% at the
-top, and idle power at 12.5% of full load (run U, ``runs/grade_1100.rst``).
+The flow's own Vt choice then left 2.1% SLVT in the lane and 12.7% at the
+top, and idle power at 12.5% of full load (run W, ``runs/make_signoff_W.rst``;
+the trials are in ``runs/grade_1100.rst``).
 
 Verification plan
 -----------------

@@ -96,3 +96,5 @@ engine_V_finish,"top 1.1 GHz grade, run V (make signoff-1100 at 841192e, new mac
 lane_V_finish,"lane 1.1 GHz grade, run V (make signoff-1100 at 841192e, new machine), as U",finish,0,0,3.1,,,11543,,make_signoff_V.rst
 engine_V_1_0_finish,"top 1.0, run V (make signoff at 841192e), as run O",finish,0,0,10.5,,,196517,,make_signoff_V.rst
 engine_V_no_slot_finish,"top 1.1, ECO of run V (make signoff at 841192e), as run S",finish,0,0,9.5,,,196551,,make_signoff_V.rst
+engine_W_finish,"top 1.0 GHz, release 1.3 (spine mends), run W (make signoff at 9a2a2b1)",finish,0,0,10.2,,,196562,,make_signoff_W.rst
+engine_1100_W_finish,"top 1.1 GHz grade, release 1.3 (spine mends), run W (make signoff-1100 at 9a2a2b1)",finish,0,0,10.5,,,197252,,make_signoff_W.rst

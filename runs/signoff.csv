@@ -7,19 +7,19 @@ engine,bench_idle_start_ns,11348
 engine,bench_intake_lines_per_kcycle,1000
 engine,bench_line_to_drain_cycles,291
 engine,bench_raw_intake_lines_per_kcycle,1000
-engine,cell_area_um2,13085.4
+engine,cell_area_um2,13130
 engine,core_area_um2,85969.5
 engine,die_area_um2,290761
-engine,excepted_endpoints,19989
+engine,excepted_endpoints,20087
 engine,exceptions,19
-engine,hold_slack_ns,0.010283
+engine,hold_slack_ns,0.009967
 engine,max_delays_ns,11
 engine,period_ns,1
-engine,power_mw,311.605
-engine,setup_slack_ns,0.052024
-engine,synth_cells,39887
-engine,timed_endpoints,68311
-engine,wire_length_um,2.60403e+06
+engine,power_mw,311.631
+engine,setup_slack_ns,0.03554
+engine,synth_cells,40190
+engine,timed_endpoints,68511
+engine,wire_length_um,2.56279e+06
 engine_1100,bench_alloc_latency_cycles,4
 engine_1100,bench_busy_end_ns,8995
 engine_1100,bench_busy_start_ns,3404
@@ -28,19 +28,19 @@ engine_1100,bench_idle_start_ns,10502
 engine_1100,bench_intake_lines_per_kcycle,1000
 engine_1100,bench_line_to_drain_cycles,291
 engine_1100,bench_raw_intake_lines_per_kcycle,1000
-engine_1100,cell_area_um2,13945.4
+engine_1100,cell_area_um2,13820.7
 engine_1100,core_area_um2,85969.5
 engine_1100,die_area_um2,290761
-engine_1100,excepted_endpoints,20085
+engine_1100,excepted_endpoints,20087
 engine_1100,exceptions,19
-engine_1100,hold_slack_ns,0.010876
+engine_1100,hold_slack_ns,0.009446
 engine_1100,max_delays_ns,10.909
 engine_1100,period_ns,0.909
-engine_1100,power_mw,341.524
-engine_1100,setup_slack_ns,0.032761
-engine_1100,synth_cells,40248
-engine_1100,timed_endpoints,68505
-engine_1100,wire_length_um,2.65078e+06
+engine_1100,power_mw,341.23
+engine_1100,setup_slack_ns,0.008506
+engine_1100,synth_cells,40272
+engine_1100,timed_endpoints,68511
+engine_1100,wire_length_um,2.64764e+06
 engine_no_slot,bench_alloc_latency_cycles,4
 engine_no_slot,bench_busy_end_ns,9692
 engine_no_slot,bench_busy_start_ns,3548
