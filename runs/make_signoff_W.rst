@@ -162,6 +162,7 @@ Not done
   release bar, so both would fail that check as release 1.2's did.
 * No sign-off compared its record, since every run wrote it. A later run
   without ``--record`` will compare against these rows.
-* The setup slack of both tops is smaller than release 1.2's (+35.5 and
-  +8.5 ps at sign-off, +6.2 and +4.5 ps flat). No setting was changed to
-  win it back.
+* The flat setup slack of both tops is smaller than release 1.2's (+6.2
+  and +4.5 ps, against +12.8 and +21.9 ps), and so is the grade top's at
+  sign-off (+8.5 ps, against +32.8 ps); the 1.0 GHz top's sign-off slack
+  rose to +35.5 ps. No setting was changed to win margin back.
