@@ -238,17 +238,23 @@ lists.
 Counters are 32 bits, held in the core and counting modulo 2\ :sup:`32`. A
 read sends a request to the core, which samples the counter and answers. A
 counter read counts the transfers up to the last ``clk`` edge at or before the
-``pclk`` edge that ends its setup phase. On silicon the synchronizer may move
-that point by a ``clk`` cycle. The access ends with ``apb_pready`` when the
-answer arrives, at most eight ``pclk`` cycles after its setup cycle. A counter
-read while ``CORE_RESET`` reads 1, or while the core enters reset before it
-answers, completes with ``apb_pslverr`` and reads 0. Counters restart at 0
-after a core reset.
+``pclk`` edge that ends its setup phase. A read whose setup phase ends before
+the third ``pclk`` edge after the first edge that samples ``presetn`` high
+counts the transfers up to the last ``clk`` edge at or before that third
+edge. On silicon the synchronizer may move either point by a ``clk`` cycle.
+The access ends with ``apb_pready`` when the answer arrives, at most eight
+``pclk`` cycles after its setup cycle. A counter read while ``CORE_RESET``
+reads 1, or while the core enters reset before it answers, completes with
+``apb_pslverr`` and reads 0. Counters restart at 0 after a core reset.
 
 A read returns the register as it stands in the read's setup cycle. The bank
 registers the read data at the ``pclk`` edge that ends the setup phase and
 drives it through the access phase. A write takes effect at the edge that
-ends its access phase.
+ends its access phase. An access whose setup phase ends before the third
+``pclk`` edge after the first edge that samples ``presetn`` high is taken up
+at that third edge, as the bank leaves reset: its write rules are checked, and
+its read data taken, in the cycle that ends at that edge, not in its setup
+cycle.
 
 Every ``ERROR`` bit, ``NO_SLOT`` included, is set with the same timing. The
 core collects error events and passes them to the bank together once every 32
@@ -355,7 +361,8 @@ APB reset (``presetn`` low, ``rst_n`` high):
   most eight cycles after the first edge that samples it high. The host must
   not start an access while ``presetn`` is low. An access may start in the
   first cycle after ``presetn`` rises: the bank takes it up in its access
-  phase once it leaves reset, and completes it normally.
+  phase once it leaves reset, and completes it normally. "Registers" gives
+  the cycle whose state such an access reads and is checked against.
 * Each lane sees its enable fall. It finishes the pages that it has started
   with the base that it captured, completes the others as "disabled", empties
   its free lists and drops ``ENABLED``. The intake, write stream and
